@@ -339,10 +339,12 @@ At most one entry leaves per cycle. After a cut of ``HISTORY_TIMEOUT`` several
 old entries may therefore leave over several cycles. An entry expires at most
 ``HISTORY_DEPTH`` cycles after its age reaches the timeout.
 
-``HISTORY_TIMEOUT`` takes 0 to 4095. Because entries never live past 4095 +
-``HISTORY_DEPTH`` cycles, well under half the 4096 bunch-crossing wrap (8192
-cycles), the window compare modulo 4096 is never ambiguous. With 0 every
-entry leaves in the cycle after it is written and no accept can hit it.
+An entry is live from the cycle after it is written. It expires at the end of
+the first cycle in which it has been live for ``HISTORY_TIMEOUT`` cycles, so
+with 0 or 1 it is live for one cycle only. ``HISTORY_TIMEOUT`` takes 0 to 4095.
+Because entries never live past 4095 + ``HISTORY_DEPTH`` cycles, well under
+half the 4096 bunch-crossing wrap (8192 cycles), the window compare modulo
+4096 is never ambiguous.
 
 Accepts
 -------
@@ -364,8 +366,9 @@ the slot of the oldest of them is chosen. The descriptor holds:
 A group can be in both masks. An accept with no hit, or whose hits own no
 slot, gives a frame of a header and a trailer only.
 
-Overflow is decided in cycle 1, before matching. When the descriptors queued
-plus the one being formed reach ``QUEUE_DEPTH``, the accept is dropped: it
+Overflow is decided in cycle 1, before matching. When the accepts that passed
+this decision and have not yet been taken by the frame builder number
+``QUEUE_DEPTH``, the accept is dropped: it
 counts in ``ACCEPTS_DROPPED``, sets the lost flag for the next descriptor, and
 changes no history entry and no slot. Every accept counts in ``ACCEPTS``.
 
@@ -438,7 +441,10 @@ word is taken at an edge where ``ser_valid`` and ``ser_ready`` are both high.
 Front-end ports
 ---------------
 
-Front-end board N sees a request as ``feN_req`` high for one cycle. It answers
+Front-end board N takes each edge at which it samples ``feN_req`` high as one
+request, so two grants in consecutive cycles give a request two cycles long.
+Request times below count from that edge, and event ends from the edge that
+samples the last word. The front end answers
 each request with one event, in request order, and holds up to three requests.
 The block relies on these bounds:
 
@@ -458,7 +464,8 @@ The lane checks these bounds and recovers from a front end that breaks them.
    * - 192 words, then ``FE_EVENT_GAP`` idle cycles
      - the slot is complete
    * - a word within ``FE_EVENT_GAP`` cycles after the 192nd
-     - the slot is closed as overlong, and the lane recovers
+     - the slot is closed as overlong, the word is dropped and counted, and
+       the lane recovers
    * - more than ``EVENT_TIMEOUT`` idle cycles inside an event
      - the slot is closed as truncated, and the lane recovers
    * - no first word within ``FIRST_WORD_TIMEOUT`` cycles after the request or
@@ -467,10 +474,15 @@ The lane checks these bounds and recovers from a front end that breaks them.
    * - a word while no request is waiting
      - the word is dropped and counts in ``LANE_DROPPED_WORDS``
 
+Each timeout may act up to four cycles after the figure given, because it is
+counted behind the pin registers.
+
 Recovery closes every other slot still waiting for the lane as truncated,
 then discards every word for ``DRAIN_CYCLES`` cycles, counting each in
 ``LANE_DROPPED_WORDS``. While it lasts, ``STATUS.LANE_RECOVERY`` is set and the
-group's candidate requests are refused. ``DRAIN_CYCLES`` covers a front end
+group's candidate requests are refused. A grant that reaches the lane during
+recovery, because the candidate was decided before the flag was seen, is
+closed as truncated at once and sends no request. ``DRAIN_CYCLES`` covers a front end
 that still sends three full events. Each slot closed by an error counts once
 in ``LANE_ERRORS``; each complete slot counts in ``LANE_EVENTS``.
 
@@ -488,7 +500,8 @@ performed there exactly once. The response follows on ``s_axi_bvalid`` or
 ``s_axi_rvalid``, which stay high until taken. Responses are ``OKAY`` (0) or
 ``SLVERR`` (2). An access to an address not listed below answers ``SLVERR``,
 with read data 0, and changes nothing. A write to a read-only register answers
-``OKAY`` and changes nothing.
+``OKAY`` and changes nothing. Addresses that are not a multiple of four are
+not listed.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +540,8 @@ with read data 0, and changes nothing. A write to a read-only register answers
      - ``STATUS``
      - RO
      -
-     - ``[4:0]`` ``LANE_RECOVERY``, ``[12:8]`` descriptors queued (0 to 16),
+     - ``[4:0]`` ``LANE_RECOVERY``, ``[12:8]`` accepts waiting for the
+       frame builder (0 to 16),
        ``[30:16]`` free slots (bit ``16 + 3g + k`` for slot ``k`` of group ``g``)
    * - ``0x020``
      - ``CANDIDATES``
@@ -575,7 +589,8 @@ with read data 0, and changes nothing. A write to a read-only register answers
      - 0
      - slots of lane N closed by an error
 
-Counters are 32 bits and wrap. A write loads the written bytes. A write and an
+Counters are 32 bits and wrap. Each counts its event within a few cycles of
+the port transfer that causes it. A write loads the written bytes. A write and an
 increment of the same counter in one cycle give the written value; the
 increment is lost. A configuration write takes effect for candidates and
 accepts captured at least three cycles after the cycle in which it is

@@ -101,6 +101,20 @@ comes later finds the use count already raised. This equal delay is what
 keeps a hit slot from being granted again before its frame has read it, and
 it is checked by the cycle model in ``model/``.
 
+The slot models in ``model/`` rest on these rules, which the units keep:
+
+- a pin is never overtaken by the release of an entry that its accept hit,
+  and it reaches the use count no later than the frame builder's first read
+  of the slot (both at edge 3 at the earliest),
+- a pin and an unpin of one slot in one cycle leave the use count unchanged,
+  which needs 5 bits (16 queued, one frame being sent and an unpin in its
+  register make 18 at most),
+- a new entry is written into the place after the youngest one, and an
+  eviction and an expiry of the tail in one cycle are one leave,
+- a lane closes a slot no earlier than the write of the event's last word,
+  and a grant that reaches a recovering lane stays filling until its close
+  arrives two edges later.
+
 The history stores ``HISTORY_DEPTH + 1`` entries but keeps at most
 ``HISTORY_DEPTH`` live. A new entry is therefore written into a place that was
 empty in the cycle before, and the entries of a registered hit vector keep
@@ -109,33 +123,33 @@ their contents through cycle 2, when their slots are read.
 Accept pipeline
 ---------------
 
+Edges are counted from the one that captures the accept.
+
 .. list-table::
    :header-rows: 1
 
-   * - cycle
-     - step
+   * - edge
+     - what is registered
    * - 0
-     - accept captured at the pins
+     - accept at the pins
    * - 1
-     - overflow decision, window compare of every entry, hit vector and tail
-       position registered
+     - overflow decision, window compare of every entry: hit vector and tail
+       position
    * - 2
-     - per group, the oldest hit entry that owns a slot; group and deadtime
-       masks; descriptor and pins registered (the descriptor bypasses an
-       empty queue)
+     - per group, the slot of the oldest hit entry that owns one; group and
+       deadtime masks; descriptor and pins (the descriptor bypasses an empty
+       queue)
    * - 3
-     - header into the output stage, first read address and chip select
-       registered
+     - header in the output register, first read address and chip select
    * - 4
-     - the macro samples the address
+     - the macro samples the address, and its data follows the falling edge
    * - 5
-     - read data after the falling edge, registered at the macro pins at the
-       edge that ends cycle 5
+     - read data in the registers at the macro pins
    * - 6
-     - data crosses the macro field on the read bus, CRC update, output
+     - data across the macro field on the read bus, CRC update, output
        register
    * - 7
-     - first data word taken on ``ser_data``
+     - the serializer takes the first data word
 
 The accept latency is 7 cycles against the bound of 8.
 
@@ -157,3 +171,78 @@ Candidate pipeline
        flags; slot states, history entry and lane grants registered
    * - 3
      - ``feN_req`` high
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 12.475 ns (80.16 MHz)
+     - everything but the AXI front
+   * - ``aclk``
+     - 24.95 ns (40.08 MHz)
+     - AXI4-Lite front and its half of the handshake
+
+Both clocks come from one source with rising edges aligned, so the paths
+between them are timed as synchronous and carry no synchronizer. A register
+access crosses from ``aclk`` to ``clk`` by a four-phase request and
+acknowledge. Request, address and data stay still while the request is high,
+and read data and response stay still while the acknowledge is high. Both
+ends' idle state is their reset state.
+
+Each domain has its own reset, released through ``reset_sync`` (asynchronous
+assertion, two-stage synchronous release). The handshake flops take their
+domain's synchronized reset as a synchronous reset, so the other domain never
+sees an asynchronous change. The core end is armed only after it has seen the
+request low once after its reset, and the AXI front drops a pending request
+with ``SLVERR`` while it sees the core in reset.
+
+The core reset must last 2048 ``clk`` cycles. A front end holds at most three
+requests, and each takes at most ``FE_START_MAX + FE_EVENT_MAX + FE_EVENT_GAP``
+= 388 cycles, so 1164 cycles drain them all. The same 2048 cycles serve as
+``DRAIN_CYCLES`` after a lane error.
+
+In shift mode both clock ports carry the 25 MHz scan clock. ``scan_en`` shifts
+the chains and opens every clock gate through the gate's test enable, and
+``test_mode`` bypasses both reset synchronizers and deselects the SRAMs, so
+the macros see no access while the chains shift.
+
+Clock gates
+-----------
+
+Every gate is ``sky130_fd_sc_hd__sdlclkp_4`` behind ``clock_gate``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - copies
+     - clocks
+     - enable
+   * - lane
+     - 5
+     - the lane's logic behind its pin registers, and port 0 of its two macros
+     - a captured word, a waiting slot, a grant, a write, a running timer or
+       recovery
+   * - bank
+     - 5
+     - the read registers and port 1 of its two macros
+     - a read select in this or the previous cycle
+
+The 20 macro clock pins therefore sit behind 10 gates.
+
+Memories
+--------
+
+Each group has two ``sky130_sram_2kbyte_1rw1r_32x512_8`` at one address, the
+low half holding bits 31:0 and the high half bits 63:32. Port 0 writes and
+port 1 reads, so intake and readout never compete. Three slots of 144 words
+use 432 of the 512 addresses. The macros read out after the falling edge of
+their clock, and their outputs may drive only 27.6 fF, so the read registers
+stand beside the ``dout1`` pins. The kit gives a typical view only. Sign-off
+derates it by 10%, and every macro timing figure is an estimate.
