@@ -88,7 +88,36 @@ wires, gives that path 3.67 ns of slack, and its worst logic path ends at
 ``history.hit_vector[34]`` with 1.07 ns. The three figures disagree because
 their wire models do. The counters must be watched after placement.
 
-The netlists of depth 64 and 96 were proved equal to the RTL (``make eqcheck``),
+The netlists of depth 64 and 96 were proved equal to the RTL (``make equivalence``),
 with the SRAMs compared at their pins. Nothing here was placed, so no figure
 includes the clock tree, the scan flops or repair, and the SRAM timing rests on
 its typical view alone.
+
+After the last RTL changes of this round (frame builder trailer masks, AXI
+front), 88 was synthesized again, and 89 and 90 were added to bracket the
+target (``make synth HISTORY_DEPTH=N SYNTH_DIR=build/synth/depth_N``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HISTORY_DEPTH``
+     - synth_cells
+     - logic_cells
+     - buffers
+   * - 88
+     - 37,796
+     - 37,786
+     - 8
+   * - 89
+     - 38,813
+     - 37,924
+     - 887
+   * - 90
+     - 39,345
+     - 38,368
+     - 975
+
+From 89 on, synthesis buffers the history's wide fan-outs and adds about 900
+buffers at once. ``HISTORY_DEPTH`` is set to 88, whose netlist of 37,796 cells
+is the nearest to 38,000 counted as synthesized; 89 comes nearer in logic cells
+alone (37,924) only because the buffers are left out of that count.

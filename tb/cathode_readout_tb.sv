@@ -860,7 +860,7 @@ module cathode_readout_tb;
       axi_step(k);
   end
 
-  // scenario helpers
+  // scenario tasks
   task automatic wait_cycles(int n);
     repeat (n) @(posedge clk);
   endtask
