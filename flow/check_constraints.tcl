@@ -1,0 +1,2 @@
+source $::env(LAYOUT_DIR)/checks.tcl
+check_constraints_match $::env(CONSTRAINTS_FILE)

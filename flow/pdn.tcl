@@ -1,0 +1,22 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^(VPWR|VPB)$} -power
+add_global_connection -net VSS -pin_pattern {^(VGND|VNB)$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vccd1$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vssd1$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Horizontal met5 straps are the block's supply pins, where the top joins it.
+# Signals keep met1 to met4.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met4 met5}
+
+# SRAM rings join the met5 straps that cross them
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
+  -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)] \
+  -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {met4 met5}
