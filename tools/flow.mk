@@ -9,7 +9,7 @@ RTL_FILES := rtl/crb_pkg.sv $(filter-out rtl/crb_pkg.sv,$(sort $(wildcard rtl/*.
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/cathode_readout.v
 
-.PHONY: synth eqcheck FORCE
+.PHONY: synth equivalence FORCE
 
 FORCE:
 
@@ -25,12 +25,12 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(SYNTH_DIR)
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/size.rpt
 
-# equivalence with the RTL, also of the placed netlist (EQCHECK_NETLIST)
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+# equivalence with the RTL, also of the placed netlist (EQUIVALENCE_NETLIST)
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR ?= build/eqcheck
 EQCHECK_INPUTS := $(EQCHECK_DIR)/in
 
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml tools/remove_output.tcl $(RTL_FILES)
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml tools/remove_output.tcl $(RTL_FILES)
 	rm -rf $(EQCHECK_INPUTS) $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)/eqcheck.log
 	mkdir -p $(EQCHECK_INPUTS)
 	cp $(CELL_LIB) $(EQCHECK_INPUTS)/cells.lib
@@ -40,5 +40,5 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml tools/remove_out
 	gatesyn ref --top cathode_readout --lib $(CELL_LIB) --lib $(SRAM_LIB) -G HISTORY_DEPTH=$(HISTORY_DEPTH) \
 	  --remove-port scan_out --findings $(EQCHECK_INPUTS)/findings.txt -o $(EQCHECK_INPUTS)/reference.v $(RTL_FILES) \
 	  > $(EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }
-	tclsh tools/remove_output.tcl scan_out $(EQCHECK_NETLIST) $(EQCHECK_INPUTS)/netlist.v
+	tclsh tools/remove_output.tcl scan_out $(EQUIVALENCE_NETLIST) $(EQCHECK_INPUTS)/netlist.v
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status

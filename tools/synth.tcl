@@ -25,6 +25,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# unit names
+# With SYNTH_UNIT_NAMES set, every cell takes the instance path of its unit in
+# its name, so that placement can hold whole units to their bands. Logic is
+# still optimised across the unit borders, and the netlist is written flat.
+set unit_names [expr {[info exists ::env(SYNTH_UNIT_NAMES)] && $::env(SYNTH_UNIT_NAMES)}]
+if {$unit_names} {
+  set_keep_hierarchy -all -across
+}
+
 # sources
 set sources [lsort [glob rtl/*.sv]]
 set sources [concat rtl/crb_pkg.sv [lsearch -all -inline -not -exact $sources rtl/crb_pkg.sv]]
@@ -40,7 +49,11 @@ set_thread_count 8
 synthesize -stages $out/stages
 
 # results
-write_netlist $out/cathode_readout.v
+if {$unit_names} {
+  write_netlist -flat -paths $out/cathode_readout.v
+} else {
+  write_netlist $out/cathode_readout.v
+}
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_checks -path_count 20 > $out/setup.rpt
