@@ -1,0 +1,52 @@
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+
+HISTORY_DEPTH ?= 88
+SIGNOFF_CONFIG := signoff/cathode_readout.toml
+
+include tools/flow.mk
+include tools/layout.mk
+include tools/sim.mk
+
+.PHONY: all lint bench mutants model early check equivalence-placed layout-image ci
+
+all: place
+
+# lint of the RTL alone
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module cathode_readout \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	  $(RTL_FILES)
+
+# sign-off's own runs of the testbench and of the mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+# slot protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+# constraints and taps of the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DEF) --out build/signoff/early
+
+# floorplan and scan targets of the placed design
+check: place-check utilization
+
+# the placed netlist, scan chains stitched, against the RTL
+equivalence-placed: place
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
+
+# what CI runs on every landing
+ci: bench mutants equivalence-placed early check
+
+# picture of the placed design, cells coloured by unit
+layout-image:
+	python3 scripts/layout_picture.py $(LAYOUT_DEF) runs/placed_$(LAYOUT_VARIANT).png 600 \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef

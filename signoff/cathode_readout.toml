@@ -1,0 +1,57 @@
+include = "signoff/cathode_readout.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/synth/cathode_readout.v"
+def = "build/flow/results/final.def"
+gds = "build/flow/results/final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; the RTL has the scan ports with outputs tied low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
+
+# the specification budgets the scan ports in shift mode only and the
+# functional ports in functional mode only, while every port needs a delay in
+# every mode. outside their own mode the scan ports get half a core period and
+# the functional ports half the shift period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.2]
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.macro_pin]]
+name = ["group*.bank.*_half.macro/addr0*", "group*.bank.*_half.macro/addr1*", "group*.bank.*_half.macro/wmask0*"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets; they are held to the 0.5 ns of the SDC"
