@@ -157,6 +157,8 @@ module cathode_readout_tb;
   localparam int FE_SHORT = 1;
   localparam int FE_LONG = 2;
   localparam int FE_SILENT = 3;
+  localparam int FE_PAUSE = 4;
+  localparam int FE_LATE = 5;
 
   request_fifo fe_queue [GROUPS];
   int fe_state [GROUPS];
@@ -164,6 +166,7 @@ module cathode_readout_tb;
   int fe_seq [GROUPS];
   int fe_cur_seq [GROUPS];
   int fe_cur_kind [GROUPS];
+  int fe_cur_count [GROUPS];
   int fe_index [GROUPS];
   int fe_total [GROUPS];
   int fe_budget [GROUPS];
@@ -213,6 +216,10 @@ module cathode_readout_tb;
           void'(fe_queue[g].pop());
           fe_state[g] = 3;
           fe_next[g] = reference + 300;
+        end else if (head.kind == FE_LATE) begin
+          // first word exactly count cycles after the later of request and previous event end
+          fe_next[g] = max2(reference + head.count, fe_prev_end[g] + FE_EVENT_GAP + 1);
+          fe_state[g] = 1;
         end else begin
           int earliest = max2(head.edge_seen + 1, fe_prev_end[g] + FE_EVENT_GAP + 1);
           int latest = max2(earliest, reference + fe_start_max);
@@ -227,11 +234,12 @@ module cathode_readout_tb;
         fe_request head = fe_queue[g].pop();
         fe_cur_seq[g] = head.seq;
         fe_cur_kind[g] = head.kind;
+        fe_cur_count[g] = head.count;
         fe_total[g] = (head.kind == FE_SHORT) ? head.count : (head.kind == FE_LONG) ? EVENT_WORDS + head.count : EVENT_WORDS;
         fe_index[g] = 0;
         if (model.trace)
           $display("trace edge %0d: front end %0d starts seq %0d", t, g, fe_cur_seq[g]);
-        fe_budget[g] = fe_budget_max;
+        fe_budget[g] = (head.kind == FE_PAUSE) ? 0 : fe_budget_max;
         fe_state[g] = 2;
       end
       word = fe_cur_seq[g] * 256 + fe_index[g];
@@ -246,7 +254,9 @@ module cathode_readout_tb;
         end
       end else begin
         gap = 0;
-        if (fe_budget[g] > 0 && chance(fe_gap_permille) && !(fe_cur_kind[g] == FE_LONG && fe_index[g] >= EVENT_WORDS - 2))
+        if (fe_cur_kind[g] == FE_PAUSE && fe_index[g] == EVENT_WORDS / 2)
+          gap = fe_cur_count[g];
+        else if (fe_budget[g] > 0 && chance(fe_gap_permille) && !(fe_cur_kind[g] == FE_LONG && fe_index[g] >= EVENT_WORDS - 2))
           gap = urange(1, min2(FE_GAP_MAX, fe_budget[g]));
         fe_budget[g] -= gap;
         fe_next[g] = t + 1 + gap;
@@ -424,6 +434,10 @@ module cathode_readout_tb;
   bit [23:0] frame_evn;
   int header_edge;
   bit ready_clean;
+  bit frame_settled;
+  int frame_data_words;
+  int flow_frames = 0;
+  int flow_five_frames = 0;
   int frame_cycles_full = 0;
   int five_group_trailers = 0;
   int first_five_edge = -1;
@@ -486,6 +500,12 @@ module cathode_readout_tb;
     taken = ser_valid === 1'b1 && ready;
     if (in_frame && !ready)
       ready_clean = 0;
+
+    // data words of settled slots leave one a cycle while ser_ready stays high
+    if (in_frame && ser_valid !== 1'b1 && ready_clean && frame_settled && frame_word >= 2
+        && frame_word <= frame_data_words)
+      mismatch($sformatf("edge %0d: event %06x gap after data word %0d with ser_ready high", k, frame_evn,
+                         frame_word - 2));
     if (taken) begin
       model.ser_take(k + 1, ser_data, ser_last, unknown_bits(ser_data));
       if (!in_frame) begin
@@ -493,6 +513,8 @@ module cathode_readout_tb;
         frame_word = 0;
         frame_evn = ser_data[63:40];
         header_edge = k + 1;
+        frame_data_words = SLOT_WORDS * $countones(ser_data[27:23]);
+        frame_settled = model.frame_slots_closed(k);
         for (int i = 0; i < 2; i++)
           if (ser_data[63:40] == watch_evn[i])
             watch_gmask[i] = ser_data[27:23];
@@ -503,6 +525,11 @@ module cathode_readout_tb;
       end
       if (ser_last) begin
         in_frame = 0;
+        if (ready_clean && frame_settled && frame_data_words > 0) begin
+          flow_frames++;
+          if (frame_data_words == GROUPS * SLOT_WORDS)
+            flow_five_frames++;
+        end
         if (frame_evn == watch_evn[0])
           watch_trailer_edge = k + 1;
         if (model.last_gmask == 5'h1F) begin
@@ -1294,6 +1321,19 @@ module cathode_readout_tb;
       leave_in_hit_cycle(round == 1, urange(0, 4));
     ready_mode = 1;
     fe_start_max = 100;
+    oldest_hit_rounds();
+    set_config(ADDR_WINDOW, 32'h0003_0005);
+    for (int pass = 0; pass < GROUPS; pass++) begin
+      int others [$];
+      int order [4];
+      for (int g = 0; g < GROUPS; g++)
+        if (g != pass)
+          others.push_back(g);
+      foreach (order[i])
+        order[i] = others[(i + pass % 4) % 4];
+      wrapped_triple_pass(40 + pass % 3, pass, order);
+    end
+    window_edge_rounds();
     final_checks();
   endtask
 
@@ -1389,6 +1429,123 @@ module cathode_readout_tb;
       mismatch($sformatf("group %0d slot not granted again by edge %0d (last word shown after edge %0d)", g,
                          request_watch_edge, last_visible));
     set_config(ADDR_TIMEOUT, 200);
+  endtask
+
+  // one-group candidate with a fixed key, sent even when the bench cannot predict its outcome
+  task automatic send_keyed(int g, bit [11:0] bx);
+    cand_directed.push_back({bx, 9'(96 * g + 48), 4'd0, 4'd15, 3'd0});
+    cand_directed_force.push_back(1);
+  endtask
+
+  // several hit entries own slots of one group: the oldest must win, also when the oldest is the
+  // tail of a full history and the younger ones lie past the wrap of its storage
+  task automatic oldest_hit_rounds();
+    for (int round = 0; round < 6; round++) begin
+      bit wrap = round < 3;
+      int g = urange(0, 4);
+      int h = (g + 2) % GROUPS;
+      bit [11:0] bx = 12'(rand32());
+      bit [11:0] far = bx + 12'd1000;
+      drain();
+      while (!model.history_empty(cycle) || model.free_slots_sure(g, cycle) < SLOTS || !fe_idle(g)
+             || !model.lane_idle(g, cycle))
+        @(posedge clk);
+      if (wrap) begin
+        // rounds of exactly HISTORY_DEPTH entries, so each starts one place earlier in the storage
+        send_keyed(g, bx);
+        for (int i = 0; i < HISTORY_DEPTH - 2; i++)
+          send_keyed(h, far);
+        send_keyed(g, bx + 12'(urange(-2, 2)));
+      end else begin
+        for (int i = 0; i < round; i++)
+          send_keyed(h, far);
+        for (int i = 0; i < 3; i++)
+          send_keyed(g, bx + 12'(urange(-1, 1)));
+      end
+      wait_directed_done();
+      wait_cycles(urange(5, 40));
+      accept_directed.push_back(bx);
+      wait_directed_done();
+    end
+    drain();
+  endtask
+
+  // the history writes its HISTORY_DEPTH + 1 places in turn from place 0 after a reset, and the
+  // oldest-hit pick works on blocks of eight places. each pass fills the history past the wrap of the
+  // storage and puts three entries of each of four groups from place start on, all below the tail.
+  // with a window of 5 before and 3 after, three accepts hit all three entries of a group, the younger
+  // two and the youngest alone, so each entry is once the oldest hit.
+  task automatic wrapped_triple_pass(int start, int h, int order [4]);
+    int places = HISTORY_DEPTH + 1;
+    int tail;
+    bit [11:0] bx [4];
+    bit [11:0] far;
+    bit settled = 0;
+    int limit = 8000;
+    drain();
+    while (limit > 0 && !settled) begin
+      @(posedge clk);
+      limit--;
+      settled = model.history_empty(cycle);
+      foreach (order[i])
+        if (model.free_slots_sure(order[i], cycle) < SLOTS || !fe_idle(order[i]) || !model.lane_idle(order[i], cycle))
+          settled = 0;
+    end
+    tail = model.history_writes % places;
+    far = 12'(rand32());
+    if (tail < start + 4 * SLOTS + 1) begin
+      // move the tail up with entries that expire first
+      for (int i = 0; i < (70 - tail + places) % places; i++)
+        send_keyed(h, far);
+      wait_directed_done();
+      while (!model.history_empty(cycle))
+        @(posedge clk);
+      tail = model.history_writes % places;
+    end
+    for (int i = 0; i < (start - tail + places) % places; i++)
+      send_keyed(h, far);
+    foreach (order[i]) begin
+      bx[i] = far + 12'(1000 + 32 * i);
+      for (int k = 0; k < SLOTS; k++)
+        send_keyed(order[i], bx[i] + 12'(4 * k));
+    end
+    wait_directed_done();
+    foreach (order[i]) begin
+      accept_directed.push_back(bx[i] + 12'd5);
+      accept_directed.push_back(bx[i] + 12'd9);
+      accept_directed.push_back(bx[i] + 12'd11);
+    end
+    wait_directed_done();
+  endtask
+
+  // entries at both edges of wide windows and one bunch crossing beyond each edge
+  task automatic window_edge_rounds();
+    bit [7:0] before_list [] = '{8'd255, 8'd0, 8'd32, 8'd170, 8'd85, 8'd63};
+    bit [7:0] after_list [] = '{8'd255, 8'd0, 8'd223, 8'd85, 8'd170, 8'd128};
+    foreach (before_list[i]) begin
+      bit [11:0] bx = 12'(rand32());
+      bit [11:0] width_before = 12'(before_list[i]);
+      bit [11:0] width_after = 12'(after_list[i]);
+      drain();
+      while (!model.history_empty(cycle))
+        @(posedge clk);
+      set_config(ADDR_WINDOW, {8'd0, after_list[i], 8'd0, before_list[i]});
+      wait_slots_free(5'h1F);
+      send_keyed(0, bx - width_before);
+      send_keyed(1, bx - width_before - 12'd1);
+      send_keyed(2, bx + width_after);
+      send_keyed(3, bx + width_after + 12'd1);
+      send_keyed(4, bx - width_before + 12'(urange(0, before_list[i] + after_list[i])));
+      wait_directed_done();
+      wait_cycles(urange(5, 30));
+      accept_directed.push_back(bx);
+      wait_directed_done();
+      drain();
+      if (model.last_gmask != 5'b10101)
+        mismatch($sformatf("window %0d before, %0d after: frame groups %05b, expected 10101", width_before, width_after,
+                           model.last_gmask));
+    end
+    set_config(ADDR_WINDOW, 32'h0005_0003);
   endtask
 
   task automatic test_filling();
@@ -1563,7 +1720,71 @@ module cathode_readout_tb;
       read_all_registers();
       wait_cycles(urange(200, 1200));
     end
+    test_mode_pulses();
     final_checks();
+  endtask
+
+  // with test_mode high and scan_en low both synchronizers are bypassed, so each reset acts on the
+  // registers for as long as its pin is low; a frame word and a read response are held across it
+  task automatic test_mode_pulses();
+    int id;
+    int limit = 4000;
+    reg_write(ADDR_WINDOW, 32'h0004_0003);
+    reg_write(ADDR_QUALITY, 32'd2);
+    traffic(25, 12);
+    ready_force_low = 1;
+    while (limit > 0 && ser_valid !== 1'b1) begin
+      @(posedge clk);
+      limit--;
+    end
+    traffic(0, 0);
+    rready_permille = 0;
+    id = axi_submit(0, ADDR_ID, 0, 0, 0);
+    wait_taken(id);
+    limit = 100;
+    while (limit > 0 && s_axi_rvalid !== 1'b1) begin
+      @(posedge clk);
+      limit--;
+    end
+    if (ser_valid !== 1'b1 || s_axi_rvalid !== 1'b1)
+      mismatch("test mode: no frame word or read response held before the resets");
+    #(edge_clear_offset());
+    test_mode = 1;
+    wait_cycles(4);
+
+    // register interface reset alone
+    #(edge_clear_offset());
+    axi_reset_assert();
+    @(posedge clk);
+    #(0.1 * period_ns);
+    if (s_axi_rvalid !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0)
+      mismatch("test mode: AXI outputs not low with aresetn low");
+    repeat (ARST_MIN_CYCLES) @(posedge aclk);
+    #(edge_clear_offset());
+    axi_reset_release();
+    rready_permille = 1000;
+    wait_cycles(8);
+
+    // core reset with the serializer stalled on a frame
+    #(edge_clear_offset());
+    core_reset_assert();
+    @(posedge clk);
+    #(0.1 * period_ns);
+    if (ser_valid !== 1'b0 || fe_req !== 5'b0)
+      mismatch("test mode: ser_valid or feN_req high with rst_n low");
+    repeat (RST_MIN_CYCLES) @(posedge clk);
+    #(edge_clear_offset());
+    core_reset_release();
+    ready_force_low = 0;
+    wait_cycles(8);
+    #(edge_clear_offset());
+    test_mode = 0;
+    wait_cycles(4);
+
+    // back in functional mode every register holds its reset value
+    read_all_registers();
+    traffic(25, 12);
+    wait_cycles(1500);
   endtask
 
   // front ends that break their bounds
@@ -1623,7 +1844,98 @@ module cathode_readout_tb;
       blocked_groups = 5'b00000;
     end
     cand_groups = 5'h1F;
+    traffic(0, 0);
+    slot_flag_rounds();
+    if (flow_five_frames == 0)
+      mismatch("no five-group frame was taken with settled slots and ser_ready high");
     final_checks();
+  endtask
+
+  // three slots of every group filled in one go, one event of each lane breaking a bound, and one
+  // frame for each slot number; over four rounds every slot of every group closes complete, truncated
+  // and overlong, and the gaps at the timeouts' own lengths must not close anything
+  task automatic slot_flag_rounds();
+    entry_c slot_entries [$];
+    ready_mode = 0;
+
+    // a new timeout also applies to entries already in the history, so it changes only when it is empty
+    drain();
+    while (!model.history_empty(cycle))
+      @(posedge clk);
+    set_config(ADDR_TIMEOUT, 1600);
+    for (int round = 0; round < 4; round++) begin
+      bit [11:0] bx = 12'(rand32());
+      bit settled = 0;
+      int limit = 6000;
+      drain();
+      while (limit > 0 && !settled) begin
+        @(posedge clk);
+        limit--;
+        settled = 1;
+        for (int g = 0; g < GROUPS; g++)
+          if (!fe_idle(g) || !model.lane_idle(g, cycle) || model.free_slots_sure(g, cycle) < SLOTS
+              || model.lane_recovering_sure(g, cycle + 3))
+            settled = 0;
+      end
+      if (!settled)
+        mismatch("slot flags: lanes and slots never settled");
+      for (int g = 0; g < GROUPS; g++)
+        case ((round + g) % 4)
+          0: begin
+            fe_queue[g].plan(FE_LONG, 3);
+            fe_queue[g].plan(FE_NORMAL, 0);
+            fe_queue[g].plan(FE_NORMAL, 0);
+          end
+          1: begin
+            fe_queue[g].plan(FE_PAUSE, EVENT_TIMEOUT);
+            fe_queue[g].plan(FE_LONG, 2);
+            fe_queue[g].plan(FE_NORMAL, 0);
+          end
+          2: begin
+            fe_queue[g].plan(FE_LATE, FIRST_WORD_TIMEOUT);
+            fe_queue[g].plan(FE_PAUSE, EVENT_TIMEOUT);
+            fe_queue[g].plan(FE_LONG, 4);
+          end
+          default: begin
+            fe_queue[g].plan(FE_PAUSE, EVENT_TIMEOUT + 5);
+            fe_queue[g].plan(FE_NORMAL, 0);
+            fe_queue[g].plan(FE_NORMAL, 0);
+          end
+        endcase
+      for (int k = 0; k < SLOTS; k++)
+        for (int g = 0; g < GROUPS; g++)
+          send_keyed(g, bx + 12'(16 * k));
+      wait_directed_done();
+
+      // accepts once every slot is closed, so the frames need not wait for a lane
+      slot_entries.delete();
+      for (int i = model.entries.size() - SLOTS * GROUPS; i < model.entries.size(); i++)
+        slot_entries.push_back(model.entries[i]);
+      settled = 0;
+      limit = 3000;
+      while (limit > 0 && !settled) begin
+        @(posedge clk);
+        limit--;
+        settled = 1;
+        foreach (slot_entries[i])
+          for (int g = 0; g < GROUPS; g++)
+            if (slot_entries[i].slot[g] != null && (slot_entries[i].slot[g].state == FILLING
+                                                    || slot_entries[i].slot[g].fill_hi + 4 > cycle))
+              settled = 0;
+      end
+      foreach (slot_entries[i])
+        if (slot_entries[i].granted != slot_entries[i].selected)
+          mismatch($sformatf("slot flags: candidate of edge %0d refused %05b", slot_entries[i].cap,
+                             slot_entries[i].refused));
+      for (int k = 0; k < SLOTS; k++)
+        accept_directed.push_back(bx + 12'(16 * k));
+      wait_directed_done();
+    end
+    drain();
+    while (!model.history_empty(cycle))
+      @(posedge clk);
+    set_config(ADDR_TIMEOUT, 400);
+    ready_mode = 1;
   endtask
 
   task automatic test_registers();
@@ -1793,8 +2105,8 @@ module cathode_readout_tb;
       if (rate < 100 || frame_cycles_full == 0 || frame_cycles_full > 730 || accept_latency < 0 || accept_latency > 8)
         mismatch("workload figures miss their bounds");
     end
-    $display("%s: %0d frames checked, %0d with five groups, %0d bench notes, %0d cycles", test_name,
-             model.frames_checked, model.five_group_frames, warnings, cycle);
+    $display("%s: %0d frames checked, %0d with five groups, %0d without a gap (%0d with five groups), %0d bench notes, %0d cycles",
+             test_name, model.frames_checked, model.five_group_frames, flow_frames, flow_five_frames, warnings, cycle);
     if (model.frames_checked == 0 && test_name != "reset_axi")
       mismatch("no frame was checked");
     if (errors == 0) begin

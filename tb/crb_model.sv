@@ -505,6 +505,7 @@ package crb_model;
     desc_c queue[$];
     counter_c counters[COUNTERS];
     int next_entry_id;
+    int history_writes;
 
     // frame being taken
     desc_c frame;
@@ -538,6 +539,7 @@ package crb_model;
       reg_quality = 32'h0;
       entries.delete();
       undecided.delete();
+      history_writes = 0;
       foreach (records[g])
         records[g].reset(g);
       foreach (lanes[g]) begin
@@ -694,6 +696,7 @@ package crb_model;
       end
       e = new();
       e.id = next_entry_id++;
+      history_writes++;
       e.cap = cap;
       e.bx = data[31:20];
       e.selected = selected;
@@ -1332,6 +1335,18 @@ package crb_model;
     endfunction
 
     bit [4:0] last_gmask;
+
+    // every slot that the frame being taken may read was closed before edge k
+    function bit frame_slots_closed(int k);
+      if (frame == null || frame_bad)
+        return 0;
+      foreach (frame.alts[j])
+        for (int g = 0; g < GROUPS; g++)
+          if (frame.alts[j].chosen[g] != null)
+            if (frame.alts[j].chosen[g].state == FILLING || frame.alts[j].chosen[g].fill_hi + 4 > k)
+              return 0;
+      return 1;
+    endfunction
 
     function void finish_frame(int k);
       counters[C_FRAMES].add_simple(k, k + 4);
