@@ -339,7 +339,9 @@ At most one entry leaves per cycle. After a cut of ``HISTORY_TIMEOUT`` several
 old entries may therefore leave over several cycles. An entry expires at most
 ``HISTORY_DEPTH`` cycles after its age reaches the timeout.
 
-An entry is live from the cycle after it is written. It expires at the end of
+An entry is live from the cycle after it is written. Each entry's age is
+compared with the current ``HISTORY_TIMEOUT``, so a new value applies to the
+entries already in the history as well. It expires at the end of
 the first cycle in which it has been live for ``HISTORY_TIMEOUT`` cycles, so
 with 0 or 1 it is live for one cycle only. ``HISTORY_TIMEOUT`` takes 0 to 4095.
 Because entries never live past 4095 + ``HISTORY_DEPTH`` cycles, well under
@@ -474,6 +476,8 @@ The lane checks these bounds and recovers from a front end that breaks them.
    * - a word while no request is waiting
      - the word is dropped and counts in ``LANE_DROPPED_WORDS``
 
+A first word exactly ``FIRST_WORD_TIMEOUT`` cycles after its reference, and a
+word after exactly ``EVENT_TIMEOUT`` idle cycles, still belong to the event.
 Each timeout may act up to four cycles after the figure given, because it is
 counted behind the pin registers.
 
@@ -643,4 +647,6 @@ Test mode
 
 With ``test_mode`` high both reset synchronizers are bypassed, so ``rst_n``
 and ``aresetn`` reach the registers directly, and every SRAM is deselected.
+The edge at which inputs are taken again after a reset released in test mode
+is not specified.
 ``scan_en`` high shifts the eight scan chains and opens every clock gate.
