@@ -11,6 +11,7 @@
     "rtl/track_history.sv",
     "rtl/accept_queue.sv",
     "rtl/frame_builder.sv",
+    "rtl/output_stage.sv",
     "rtl/control_registers.sv",
     "rtl/cathode_readout.sv"
   ],

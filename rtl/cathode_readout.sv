@@ -70,6 +70,8 @@ module cathode_readout #(
 
   import crb_pkg::*;
 
+  localparam int OUTPUT_FIFO_DEPTH = 8;
+
   logic core_rst_n;
   logic axi_rst_n;
 
@@ -123,6 +125,13 @@ module cathode_readout #(
   logic [8:0]  read_address;
   logic [63:0] bank_data [GROUPS];
   logic [63:0] read_data;
+
+  logic        header_push;
+  logic [63:17] header_word;
+  logic        read_issued;
+  logic        trailer_push;
+  logic [9:0]  trailer_masks;
+  logic        word_taken;
 
   logic        count_candidate;
   logic        count_ignored;
@@ -289,7 +298,9 @@ module cathode_readout #(
     .count_dropped       (count_dropped)
   );
 
-  frame_builder frames (
+  frame_builder #(
+    .FIFO_DEPTH (OUTPUT_FIFO_DEPTH)
+  ) frames (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .head_valid         (head_valid),
@@ -306,12 +317,31 @@ module cathode_readout #(
     .slot_unpin         (slot_unpin),
     .read_select        (read_select),
     .read_address       (read_address),
-    .read_data          (read_data),
-    .ser_data           (ser_data),
-    .ser_valid          (ser_valid),
-    .ser_last           (ser_last),
-    .ser_ready          (ser_ready),
-    .count_frame        (count_frame)
+    .header_push        (header_push),
+    .header_word        (header_word),
+    .read_issued        (read_issued),
+    .trailer_push       (trailer_push),
+    .trailer_masks      (trailer_masks),
+    .word_taken         (word_taken)
+  );
+
+  output_stage #(
+    .FIFO_DEPTH (OUTPUT_FIFO_DEPTH)
+  ) outputs (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .header_push   (header_push),
+    .header_word   (header_word),
+    .read_issued   (read_issued),
+    .trailer_push  (trailer_push),
+    .trailer_masks (trailer_masks),
+    .word_taken    (word_taken),
+    .read_data     (read_data),
+    .ser_data      (ser_data),
+    .ser_valid     (ser_valid),
+    .ser_last      (ser_last),
+    .ser_ready     (ser_ready),
+    .count_frame   (count_frame)
   );
 
   // registers

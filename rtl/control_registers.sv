@@ -272,17 +272,53 @@ module control_registers (
   logic [31:0] counter [COUNTERS];
   logic [1:0]  increment [COUNTERS];
 
+  // The count pulses come from units across the die, so each is registered
+  // here before its 32-bit increment.
+  logic       candidate_seen;
+  logic       ignored_seen;
+  logic [1:0] refused_seen;
+  logic       accept_seen;
+  logic       dropped_seen;
+  logic       frame_seen;
+  logic [4:0] lane_event_seen;
+  logic [4:0] lane_dropped_seen;
+  logic [9:0] lane_error_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_seen <= 1'b0;
+      ignored_seen <= 1'b0;
+      refused_seen <= 2'd0;
+      accept_seen <= 1'b0;
+      dropped_seen <= 1'b0;
+      frame_seen <= 1'b0;
+      lane_event_seen <= 5'd0;
+      lane_dropped_seen <= 5'd0;
+      lane_error_seen <= 10'd0;
+    end else begin
+      candidate_seen <= count_candidate;
+      ignored_seen <= count_ignored;
+      refused_seen <= count_refused;
+      accept_seen <= count_accept;
+      dropped_seen <= count_dropped;
+      frame_seen <= count_frame;
+      lane_event_seen <= count_lane_event;
+      lane_dropped_seen <= count_lane_dropped;
+      lane_error_seen <= count_lane_error;
+    end
+  end
+
   always_comb begin
-    increment[0] = {1'b0, count_candidate};
-    increment[1] = {1'b0, count_ignored};
-    increment[2] = count_refused;
-    increment[3] = {1'b0, count_accept};
-    increment[4] = {1'b0, count_dropped};
-    increment[5] = {1'b0, count_frame};
+    increment[0] = {1'b0, candidate_seen};
+    increment[1] = {1'b0, ignored_seen};
+    increment[2] = refused_seen;
+    increment[3] = {1'b0, accept_seen};
+    increment[4] = {1'b0, dropped_seen};
+    increment[5] = {1'b0, frame_seen};
     for (int n = 0; n < GROUPS; n++) begin
-      increment[6 + n] = {1'b0, count_lane_event[n]};
-      increment[6 + GROUPS + n] = {1'b0, count_lane_dropped[n]};
-      increment[6 + 2 * GROUPS + n] = count_lane_error[2 * n +: 2];
+      increment[6 + n] = {1'b0, lane_event_seen[n]};
+      increment[6 + GROUPS + n] = {1'b0, lane_dropped_seen[n]};
+      increment[6 + 2 * GROUPS + n] = lane_error_seen[2 * n +: 2];
     end
   end
 

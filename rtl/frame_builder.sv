@@ -1,4 +1,6 @@
-module frame_builder (
+module frame_builder #(
+  parameter int FIFO_DEPTH = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -21,61 +23,20 @@ module frame_builder (
   // buffer reads
   output logic [4:0]  read_select,
   output logic [8:0]  read_address,
-  input  logic [63:0] read_data,
 
-  // serializer pins
-  output logic [63:0] ser_data,
-  output logic        ser_valid,
-  output logic        ser_last,
-  input  logic        ser_ready,
-
-  output logic        count_frame
+  // word requests to the output stage
+  output logic        header_push,
+  output logic [63:17] header_word,
+  output logic        read_issued,
+  output logic        trailer_push,
+  output logic [9:0]  trailer_masks,
+  input  logic        word_taken
 );
 
   import crb_pkg::*;
 
-  localparam int FIFO_DEPTH = 8;
   localparam int CAPACITY = FIFO_DEPTH + 1;
-  localparam logic [31:0] CRC_POLY = 32'h04C1_1DB7;
-
-  // serial crc, evaluated at elaboration only
-  function automatic logic [31:0] crc_serial(input logic [31:0] crc, input logic [63:0] data, input int width);
-    logic [31:0] remainder;
-    remainder = crc;
-    for (int k = width - 1; k >= 0; k--) begin
-      if (remainder[31] ^ data[k]) begin
-        remainder = {remainder[30:0], 1'b0} ^ CRC_POLY;
-      end else begin
-        remainder = {remainder[30:0], 1'b0};
-      end
-    end
-    return remainder;
-  endfunction
-
-  // state and data bits that feed one bit of the parallel update
-  function automatic logic [95:0] crc64_terms(input logic [4:0] bit_index);
-    logic [95:0] terms;
-    logic [95:0] unit;
-    logic [31:0] result;
-    for (int j = 0; j < 96; j++) begin
-      unit = 96'd1 << j;
-      result = crc_serial(unit[95:64], unit[63:0], 64);
-      terms[j] = result[bit_index];
-    end
-    return terms;
-  endfunction
-
-  function automatic logic [63:0] crc32_terms(input logic [4:0] bit_index);
-    logic [63:0] terms;
-    logic [63:0] unit;
-    logic [31:0] result;
-    for (int j = 0; j < 64; j++) begin
-      unit = 64'd1 << j;
-      result = crc_serial(unit[63:32], {32'h0000_0000, unit[31:0]}, 32);
-      terms[j] = result[bit_index];
-    end
-    return terms;
-  endfunction
+  localparam int RESERVED_BITS = $clog2(CAPACITY + 1);
 
   function automatic logic [8:0] slot_base(input logic [1:0] slot);
     case (slot)
@@ -121,20 +82,9 @@ module frame_builder (
   logic [8:0]  read_pointer;
   logic [4:0]  truncated_mask;
   logic [4:0]  overlong_mask;
-  logic [63:17] header_word;
-  logic        header_crc_pending;
-  logic [31:0] crc;
-  logic        read_issued;
-  logic        read_arriving_next;
-  logic        read_arriving;
-  logic [3:0]  reserved;
-  logic        taken_delayed;
-
-  // output fifo
-  logic [64:0] fifo [FIFO_DEPTH];
-  logic [2:0]  fifo_write_pointer;
-  logic [2:0]  fifo_read_pointer;
-  logic [3:0]  fifo_count;
+  logic        read_issued_before;
+  logic [RESERVED_BITS-1:0] reserved;
+  logic        taken_seen;
 
   logic        pop;
   logic        effective_reading;
@@ -149,26 +99,15 @@ module frame_builder (
   logic [1:0]  next_slot;
   logic        issue;
   logic        last_of_slot;
-  logic        trailer_push;
-  logic [63:0] header;
-  logic [31:0] trailer_high;
-  logic [31:0] trailer_crc;
-  logic [31:0] crc_source;
-  logic [63:0] crc_data;
-  logic [31:0] crc64_next;
-  logic [31:0] crc32_next;
-  logic        stage_valid;
-  logic [64:0] stage_word;
-  logic        output_load;
-  logic        fifo_empty;
-  logic        fifo_pop;
-  logic        fifo_push;
+  logic        trailer_request;
 
-  // descriptor pop
-  assign pop = head_valid && !frame_active && (reserved <= 4'(CAPACITY - 2));
+  // No pop in the cycle after a trailer request. A trailer enters the fifo two
+  // cycles after its request and a header one cycle after its pop, so they would meet.
+  assign pop = head_valid
+            && !frame_active
+            && !trailer_push
+            && (reserved <= RESERVED_BITS'(CAPACITY - 2));
   assign head_pop = pop;
-
-  assign header = {head_evn, head_bx, head_group_mask, head_deadtime_mask, head_lost, 17'h00000};
 
   // current group, taken from the head in the pop cycle
   always_comb begin
@@ -196,18 +135,21 @@ module frame_builder (
   assign next_slot = slot_of_group(effective_frame_slot, next_group);
   assign last_of_slot = effective_index == 8'(SLOT_WORDS - 1);
 
-  // one read a cycle while the stage has room for every word in flight
+  // one read a cycle while the output stage has room for every word in flight
   assign issue = effective_reading
               && !slot_state(slot_filling, effective_slot_index)
-              && (pop || (reserved <= 4'(CAPACITY - 1)));
+              && (pop || (reserved <= RESERVED_BITS'(CAPACITY - 1)));
 
-  assign trailer_push = frame_active
-                     && !reading
-                     && !read_issued
-                     && !read_arriving_next
-                     && !read_arriving
-                     && !header_crc_pending
-                     && (reserved <= 4'(CAPACITY - 1));
+  // The trailer is requested three cycles after the last read at the earliest,
+  // because the output stage folds each word into its crc a cycle after the
+  // word enters the fifo, and the trailer word must take the finished crc.
+  assign trailer_request = frame_active
+                        && !reading
+                        && !read_issued
+                        && !read_issued_before
+                        && (reserved <= RESERVED_BITS'(CAPACITY - 1));
+
+  assign trailer_masks = {overlong_mask, truncated_mask};
 
   // read addressing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -225,15 +167,16 @@ module frame_builder (
       read_select <= 5'b00000;
       read_address <= 9'd0;
       read_issued <= 1'b0;
-      read_arriving_next <= 1'b0;
-      read_arriving <= 1'b0;
+      read_issued_before <= 1'b0;
+      header_push <= 1'b0;
+      trailer_push <= 1'b0;
       slot_unpin <= 15'd0;
     end else begin
       if (pop) begin
         frame_active <= 1'b1;
         truncated_mask <= 5'b00000;
         overlong_mask <= 5'b00000;
-      end else if (trailer_push) begin
+      end else if (trailer_request) begin
         frame_active <= 1'b0;
       end
 
@@ -274,111 +217,31 @@ module frame_builder (
       end
 
       read_issued <= issue;
-      read_arriving_next <= read_issued;
-      read_arriving <= read_arriving_next;
-    end
-  end
-
-  // crc update networks
-  assign crc_source = header_crc_pending ? 32'hFFFF_FFFF : crc;
-  assign crc_data = header_crc_pending ? {header_word, 17'h00000} : read_data;
-  assign trailer_high = {22'h000000, overlong_mask, truncated_mask};
-
-  for (genvar i = 0; i < 32; i++) begin : crc_bit
-    localparam logic [95:0] TERMS64 = crc64_terms(5'(i));
-    localparam logic [63:0] TERMS32 = crc32_terms(5'(i));
-    assign crc64_next[i] = ^({crc_source, crc_data} & TERMS64);
-    assign crc32_next[i] = ^({crc, trailer_high} & TERMS32);
-  end
-
-  assign trailer_crc = ~crc32_next;
-
-  // header copy and running crc
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      header_crc_pending <= 1'b0;
-      crc <= 32'hFFFF_FFFF;
-    end else begin
-      header_crc_pending <= pop;
-      if (header_crc_pending || read_arriving) begin
-        crc <= crc64_next;
-      end
+      read_issued_before <= read_issued;
+      header_push <= pop;
+      trailer_push <= trailer_request;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      header_word <= header[63:17];
+      header_word <= {head_evn, head_bx, head_group_mask, head_deadtime_mask, head_lost};
     end
   end
 
-  // words into the output stage, exactly one source at a time
-  always_comb begin
-    stage_valid = 1'b1;
-    if (pop) begin
-      stage_word = {1'b0, header};
-    end else if (read_arriving) begin
-      stage_word = {1'b0, read_data};
-    end else if (trailer_push) begin
-      stage_word = {1'b1, trailer_high, trailer_crc};
-    end else begin
-      stage_valid = 1'b0;
-      stage_word = {1'b0, read_data};
-    end
-  end
-
-  // space reserved in the fifo and output register, returned a cycle after each take
+  // Space is reserved in the output fifo and port register for every requested
+  // word, and returned two cycles after the take, through a register at each end.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserved <= 4'd0;
-      taken_delayed <= 1'b0;
+      reserved <= '0;
+      taken_seen <= 1'b0;
     end else begin
-      reserved <= reserved + 4'(pop) + 4'(issue) + 4'(trailer_push) - 4'(taken_delayed);
-      taken_delayed <= ser_valid & ser_ready;
-    end
-  end
-
-  // output stage
-  assign output_load = !ser_valid || ser_ready;
-  assign fifo_empty = fifo_count == 4'd0;
-  assign fifo_pop = output_load && !fifo_empty;
-  assign fifo_push = stage_valid && !(output_load && fifo_empty);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ser_valid <= 1'b0;
-      ser_last <= 1'b0;
-      ser_data <= 64'd0;
-      fifo_write_pointer <= 3'd0;
-      fifo_read_pointer <= 3'd0;
-      fifo_count <= 4'd0;
-      count_frame <= 1'b0;
-    end else begin
-      if (output_load) begin
-        if (!fifo_empty) begin
-          ser_valid <= 1'b1;
-          ser_last <= fifo[fifo_read_pointer][64];
-          ser_data <= fifo[fifo_read_pointer][63:0];
-        end else begin
-          ser_valid <= stage_valid;
-          ser_last <= stage_valid && stage_word[64];
-          ser_data <= stage_word[63:0];
-        end
-      end
-      if (fifo_push) begin
-        fifo_write_pointer <= fifo_write_pointer + 3'd1;
-      end
-      if (fifo_pop) begin
-        fifo_read_pointer <= fifo_read_pointer + 3'd1;
-      end
-      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
-      count_frame <= ser_valid && ser_ready && ser_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo[fifo_write_pointer] <= stage_word;
+      reserved <= reserved
+                + RESERVED_BITS'(pop)
+                + RESERVED_BITS'(issue)
+                + RESERVED_BITS'(trailer_request)
+                - RESERVED_BITS'(taken_seen);
+      taken_seen <= word_taken;
     end
   end
 
