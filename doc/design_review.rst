@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through
 it, and again later by reading the plan against the requirements. Each fault
 that could be shown with a failing case is listed here with its fix and the
 test or run that covers it. Rows R1 to R9 come from the first review, rows
-P1 to P6 from the second. Severity is high where data is lost or corrupted
+P1 to P6 from the second, and row F1 from the floorplan's first placements. Severity is high where data is lost or corrupted
 without a flag, or the block stops, and medium where a target or margin is
 missed.
 
@@ -137,3 +137,16 @@ missed.
        During a core reset the AXI front drops a pending request and answers
        it with ``SLVERR``.
      - bench run ``test=reset_core``
+   * - F1
+     - With the accept queue in the north band and the frame builder at the
+       south pins, the descriptor bypass, the frame builder's pop and its
+       first read cross the 4 mm die in one cycle (-9.65 ns at placement),
+       and the output stage that ``ser_ready`` drives cannot sit both at the
+       pins and beside the queue. Lane pulses also reach the 32-bit counters
+       in the east strip without a register.
+     - medium
+     - The frame builder is split into a sequencer in the north band and an
+       output stage at the south pins, joined only through registers and a
+       registered credit, keeping the 7-cycle latency. Counter increments are
+       registered at the register file.
+     - placement runs ``place_a_bands_1`` and later in ``runs/``; the bench

@@ -593,8 +593,8 @@ not listed.
      - 0
      - slots of lane N closed by an error
 
-Counters are 32 bits and wrap. Each counts its event within a few cycles of
-the port transfer that causes it. A write loads the written bytes. A write and an
+Counters are 32 bits and wrap. Each counts its event within six cycles of the
+port transfer that causes it. A write loads the written bytes. A write and an
 increment of the same counter in one cycle give the written value; the
 increment is lost. A configuration write takes effect for candidates and
 accepts captured at least three cycles after the cycle in which it is

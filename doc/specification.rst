@@ -44,10 +44,18 @@ Each unit is one module in one file under ``rtl/``.
      - accept capture, overflow decision, 16 frame descriptors
    * - ``frame_builder``
      - 1
-     - header, read addressing, CRC-32, trailer, output FIFO and stage
+     - descriptor pop, header fields, read addresses and chip selects in
+       group order, wait for filling slots, slot unpin, trailer masks; placed
+       in the north band beside ``accept_queue`` and ``candidate_loop``
+   * - ``output_stage``
+     - 1
+     - read delay line, output FIFO, CRC-32, trailer word, ``ser_*``
+       registers with ``ser_ready`` acting directly, frame count; placed at
+       the south pins
    * - ``control_registers``
      - 1
-     - AXI4-Lite front on ``aclk``, register file on ``clk``
+     - AXI4-Lite front on ``aclk``, register file on ``clk``, each count
+       pulse registered once before its counter
    * - ``sram_512x32``
      - 10
      - wrapper of the kit macro
@@ -140,18 +148,68 @@ Edges are counted from the one that captures the accept.
        deadtime masks; descriptor and pins (the descriptor bypasses an empty
        queue)
    * - 3
-     - header in the output register, first read address and chip select
+     - header request and fields, first read address and chip select, all in
+       ``frame_builder``
    * - 4
-     - the macro samples the address, and its data follows the falling edge
+     - header in the output register; the macro samples the address, and its
+       data follows the falling edge
    * - 5
      - read data in the registers at the macro pins
    * - 6
-     - data across the macro field on the read bus, CRC update, output
-       register
+     - data across the macro field on the read bus, output register and the
+       CRC's input register
    * - 7
      - the serializer takes the first data word
 
 The accept latency is 7 cycles against the bound of 8.
+
+Frame output
+------------
+
+``frame_builder`` and ``output_stage`` stand up to 4 mm apart, so every
+signal between them leaves a register on one side and enters a register, or
+only the FIFO write, on the other. The frame builder asks for each word of a
+frame in frame order, and each word enters the FIFO a fixed number of
+cycles after its request is registered. A word that finds the FIFO empty and
+the output register free goes straight into the output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - from ``frame_builder``
+     - word enters the FIFO
+   * - header
+     - ``header_push`` and ``header_word``, registered at the pop
+     - one cycle later, straight from the frame builder's registers
+   * - data
+     - ``read_issued``, registered with the read address
+     - three cycles later, from the read bus, after two registers in the
+       output stage that match the bank latency
+   * - trailer
+     - ``trailer_push`` and ``trailer_masks``
+     - two cycles later, after one register in the output stage
+
+The CRC takes each header and data word from a register one cycle after the
+word enters the FIFO, so that the read bus crossing the macro field ends in
+flops and not in the CRC network. Two rules in the frame builder keep the
+words in order and the CRC complete:
+
+- the trailer is requested no earlier than the third cycle after the last
+  read, so the CRC holds the last data word when the trailer word is formed,
+- no descriptor is popped in the cycle after a trailer request, so that the
+  next header cannot enter the FIFO together with the trailer.
+
+The frame builder reserves one place for each word that it requests and
+gets it back through ``word_taken``, which is registered in the output stage
+and again in the frame builder. A read therefore holds its place for six
+cycles with ``ser_ready`` high: three until it reaches the output register,
+one there and two for the return. One read a cycle thus needs six places.
+The FIFO holds 8 words, which with the output register gives 9 places, so
+reads go on one a cycle without a pause while ``ser_ready`` stays high, and
+the header and trailer find room beside them. A five-group frame then takes
+724 cycles from the edge that takes the header to the edge that takes the
+trailer.
 
 Candidate pipeline
 ------------------
@@ -246,3 +304,75 @@ use 432 of the 512 addresses. The macros read out after the falling edge of
 their clock, and their outputs may drive only 27.6 fF, so the read registers
 stand beside the ``dout1`` pins. The kit gives a typical view only. Sign-off
 derates it by 10%, and every macro timing figure is an estimate.
+
+Floorplan
+---------
+
+Utilization is the area of the standard cells, taps included and fill aside,
+plus the macros, over the core. The core is sized from the synthesized netlist
+with every flop counted as its scan twin, and with the taps that the rows will
+carry (1.65% of the row area, measured on a trial core), for 42% at the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after the scan swap (``HISTORY_DEPTH`` 88)
+     - 476,388 um2
+   * - macros (ten of 683.1 by 416.54 um)
+     - 2,845,385 um2
+   * - core, (cells + macros less their tap share) / (0.42 - 0.0165)
+     - 2009.74 by 4036.48 um (8.11 mm2)
+   * - die, 2:1 with the long side on the west
+     - 2029.98 by 4059.96 um
+   * - outline B's east strip, a tenth of the core less the macros over the
+       core height
+     - 130.64 um
+   * - outline A at the start
+     - 42.0%
+   * - outline B at the start
+     - 44.9%
+
+Outline B must end within 47%, so its cells may grow from 476,388 um2 to about
+641,000 um2 (35%) through placement, the tree and repair.
+
+The macros stand in two columns of five, one row per group with group 0 at
+the south, on a 558.9 um pitch. The low halves form the west column in R0 and
+the high halves the east column in MY, so every read port faces the 100 um
+read spine between the columns and every write port faces outward. The
+columns are centred in outline B's core, which leaves about 196 um for the
+lanes on the west and 324 um on the east in outline A. Each macro's top edge
+lies 0.8 um above a multiple of the 6.9 um routing grid. The channel between
+groups 2 and 3 is at mid-height, where ``clk`` enters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - west
+     - ``feN_*`` beside the row of group N, ``clk``, ``rst_n``
+     - met3
+   * - north
+     - ``tc_*``, ``l1a_*``
+     - met2
+   * - south
+     - ``ser_*``, ``scan_*``, ``test_mode``
+     - met2
+   * - east
+     - ``s_axi_*``, ``aclk``, ``aresetn``
+     - met3
+
+North and south pins lie within outline B's width, so they keep their places
+in B.
+
+Power grid
+----------
+
+The grid has met1 rails on the rows, vertical met4 straps (1.6 um on a
+27.14 um pitch) and horizontal met5 straps (1.6 um on a 27.2 um pitch). The
+met5 straps are the block's supply pins, where the top joins it, because met5
+is shared with the top. Each macro's ``vccd1`` and ``vssd1`` rings join the
+met5 straps that cross them by a macro grid. Signals use met1 to met4 only.
