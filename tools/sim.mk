@@ -22,6 +22,8 @@ sim: $(SIM_DIR)/files.f
 sim-all: $(SIM_DIR)/files.f
 	@failed=0; for test in $(BENCH_TESTS); do \
 	  poppy sim -f $(SIM_DIR)/files.f --top cathode_readout_tb +test=$$test > $(SIM_DIR)/$$test.log 2>&1; \
-	  status=$$?; last=$$(tail -1 $(SIM_DIR)/$$test.log); echo "$$test: $$last"; \
-	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
+	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$test.log | tail -1); \
+	  echo "$$test: exit $$status, $${verdict:-no verdict}"; \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $(SIM_DIR)/$$test.log; then \
+	    failed=$$((failed + 1)); fi; \
 	done; echo "simulator runs failed: $$failed"; [ $$failed -eq 0 ]
