@@ -63,10 +63,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = 8
 export SCAN_ENABLE_FANOUT = 32
+export RESET_TREE_FANOUT = 24
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_enable_hold.tcl
 # UNIT_BANDS = 1 holds every unit to its band of the floorplan during global
 # placement; it needs a netlist whose cells carry their unit's name
-export UNIT_BANDS ?= 0
+export UNIT_BANDS ?= 1
 ifeq ($(UNIT_BANDS),1)
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/unit_bands.tcl
 endif

@@ -10,6 +10,7 @@ if { $::env(UNIT_BANDS) } {
 
 source $::env(LAYOUT_DIR)/scan_stitch.tcl
 source $::env(LAYOUT_DIR)/scan_enable.tcl
+source $::env(LAYOUT_DIR)/reset_tree.tcl
 estimate_parasitics -placement
 
 # cells are not yet on their rows, so the grid is checked for its own shapes
