@@ -18,7 +18,8 @@ synth: $(SYNTH_NETLIST)
 # rewritten only when the parameter changes, so that a new value rebuilds the netlist
 $(SYNTH_DIR)/parameters: FORCE
 	@mkdir -p $(@D)
-	@echo "HISTORY_DEPTH=$(HISTORY_DEPTH)" | cmp -s - $@ || echo "HISTORY_DEPTH=$(HISTORY_DEPTH)" > $@
+	@echo "HISTORY_DEPTH=$(HISTORY_DEPTH) SYNTH_UNIT_NAMES=$(SYNTH_UNIT_NAMES)" | cmp -s - $@ \
+	  || echo "HISTORY_DEPTH=$(HISTORY_DEPTH) SYNTH_UNIT_NAMES=$(SYNTH_UNIT_NAMES)" > $@
 
 $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(SYNTH_DIR)/parameters
 	gatesyn tools/synth.tcl $(HISTORY_DEPTH) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \

@@ -7,7 +7,7 @@ LAYOUT_NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
 
 # UNIT_BANDS = 1 has synthesis name every cell after its unit, and global
 # placement hold each unit to its band (flow/unit_bands.tcl)
-UNIT_BANDS ?= 0
+UNIT_BANDS ?= 1
 export UNIT_BANDS
 ifeq ($(UNIT_BANDS),1)
 export SYNTH_UNIT_NAMES = 1

@@ -32,6 +32,10 @@ set_design_rules -same_polarity
 set unit_names [expr {[info exists ::env(SYNTH_UNIT_NAMES)] && $::env(SYNTH_UNIT_NAMES)}]
 if {$unit_names} {
   set_keep_hierarchy -all -across
+  # the banks AND their read registers with the group select beside the
+  # macros, and the output stage starts at its own registers, so neither may
+  # lend logic to the read bus between them
+  set_keep_hierarchy event_buffer output_stage
 }
 
 # sources
