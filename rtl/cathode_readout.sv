@@ -1,5 +1,5 @@
 module cathode_readout #(
-  parameter int HISTORY_DEPTH = 88
+  parameter int HISTORY_DEPTH = 87
 ) (
   input  logic        clk,
   input  logic        rst_n,

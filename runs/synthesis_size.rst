@@ -121,3 +121,52 @@ From 89 on, synthesis buffers the history's wide fan-outs and adds about 900
 buffers at once. ``HISTORY_DEPTH`` is set to 88, whose netlist of 37,796 cells
 is the nearest to 38,000 counted as synthesized; 89 comes nearer in logic cells
 alone (37,924) only because the buffers are left out of that count.
+
+Named synthesis and the final depth
+-----------------------------------
+
+Once the unit bands became the default, the implemented netlist is the one
+that names every cell after its unit and keeps the borders of the banks and
+the output stage (``SYNTH_UNIT_NAMES``, after the frame builder split). Its
+count differs from the flat netlist's, so the depth was chosen again on it
+(``make synth HISTORY_DEPTH=N SYNTH_DIR=build/synth/named_N SYNTH_UNIT_NAMES=1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HISTORY_DEPTH``
+     - synth_cells
+     - logic_cells
+     - buffers
+   * - 72
+     - 34,513
+     - 34,503
+     - 8
+   * - 76
+     - 35,483
+     - 35,473
+     - 8
+   * - 80
+     - 36,118
+     - 36,108
+     - 8
+   * - 84
+     - 37,592
+     - 37,582
+     - 8
+   * - 86
+     - 37,639
+     - 37,629
+     - 8
+   * - 87
+     - 38,161
+     - 37,321
+     - 838
+   * - 88
+     - 41,357
+     - 40,426
+     - 929
+
+``HISTORY_DEPTH`` is 87, whose 38,161 cells come nearest 38,000. As before,
+synthesis buffers the history's wide fan-outs from a certain depth on, here
+from 87.
