@@ -3,6 +3,7 @@
   "files": [
     "rtl/crb_pkg.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",
     "rtl/event_buffer.sv",

@@ -627,7 +627,7 @@ or with the other.
 While the core is in reset, ``ser_valid`` and ``feN_req`` are low, stream
 words, candidates and accepts are ignored, and ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` are low. The first edge at which the
-core takes an input again is the third rising edge of ``clk`` at which
+core takes an input again is the fourth rising edge of ``clk`` at which
 ``rst_n`` is sampled high. While ``aresetn`` is low every AXI output is low;
 the AXI front takes an access again from the third ``aclk`` edge at which
 ``aresetn`` is sampled high.

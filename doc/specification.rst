@@ -65,6 +65,9 @@ Each unit is one module in one file under ``rtl/``.
    * - ``reset_sync``
      - 2
      - two-stage reset synchronizer with test bypass
+   * - ``reset_stage``
+     - 16
+     - one flop of the core reset's release for each unit, with test bypass
 
 ``HISTORY_DEPTH`` is the only size parameter. It is set at the first synthesis
 so that the block comes nearest 38,000 cells (see ``runs/``).
@@ -151,10 +154,11 @@ Edges are counted from the one that captures the accept.
      - header request and fields, first read address and chip select, all in
        ``frame_builder``
    * - 4
-     - header in the output register; the macro samples the address, and its
-       data follows the falling edge
+     - header in the output stage's input register; the macro samples the
+       address, and its data follows the falling edge
    * - 5
-     - read data in the registers at the macro pins
+     - read data in the registers at the macro pins; header in the output
+       register
    * - 6
      - data across the macro field on the read bus, output register and the
        CRC's input register
@@ -167,8 +171,8 @@ Frame output
 ------------
 
 ``frame_builder`` and ``output_stage`` stand up to 4 mm apart, so every
-signal between them leaves a register on one side and enters a register, or
-only the FIFO write, on the other. The frame builder asks for each word of a
+signal between them leaves a register on one side and enters a register on
+the other. The frame builder asks for each word of a
 frame in frame order, and each word enters the FIFO a fixed number of
 cycles after its request is registered. A word that finds the FIFO empty and
 the output register free goes straight into the output register.
@@ -181,7 +185,7 @@ the output register free goes straight into the output register.
      - word enters the FIFO
    * - header
      - ``header_push`` and ``header_word``, registered at the pop
-     - one cycle later, straight from the frame builder's registers
+     - two cycles later, after one register in the output stage
    * - data
      - ``read_issued``, registered with the read address
      - three cycles later, from the read bus, after two registers in the
@@ -196,7 +200,8 @@ flops and not in the CRC network. Two rules in the frame builder keep the
 words in order and the CRC complete:
 
 - the trailer is requested no earlier than the third cycle after the last
-  read, so the CRC holds the last data word when the trailer word is formed,
+  read or the pop, so the CRC holds the last data word, or the header of a
+  frame without groups, when the trailer word is formed,
 - no descriptor is popped in the cycle after a trailer request, so that the
   next header cannot enter the FIFO together with the trailer.
 
@@ -208,7 +213,7 @@ one there and two for the return. One read a cycle thus needs six places.
 The FIFO holds 8 words, which with the output register gives 9 places, so
 reads go on one a cycle without a pause while ``ser_ready`` stays high, and
 the header and trailer find room beside them. A five-group frame then takes
-724 cycles from the edge that takes the header to the edge that takes the
+723 cycles from the edge that takes the header to the edge that takes the
 trailer.
 
 Candidate pipeline
@@ -254,7 +259,13 @@ and read data and response stay still while the acknowledge is high. Both
 ends' idle state is their reset state.
 
 Each domain has its own reset, released through ``reset_sync`` (asynchronous
-assertion, two-stage synchronous release). The handshake flops take their
+assertion, two-stage synchronous release). The synchronized core reset then
+passes through one ``reset_stage`` flop for each unit (each lane, each bank,
+the candidate loop, history, accept queue, sequencer, output stage and
+register file), which is asserted at once and released one cycle later. The
+release therefore crosses the die from one flop to some twenty in one cycle,
+and spreads over one unit from each of them in the next, instead of reaching
+about seven thousand flops across 4 mm in one cycle. The handshake flops take their
 domain's synchronized reset as a synchronous reset, so the other domain never
 sees an asynchronous change. The core end is armed only after it has seen the
 request low once after its reset, and the AXI front drops a pending request

@@ -158,6 +158,58 @@ module cathode_readout #(
     .rst_out_n (axi_rst_n)
   );
 
+  // The synchronized core reset is handed to each unit through a stage of
+  // its own, so that its release spreads from some twenty flops in one cycle
+  // and from each of them over one unit in the next.
+  logic candidates_rst_n;
+  logic history_rst_n;
+  logic accepts_rst_n;
+  logic frames_rst_n;
+  logic outputs_rst_n;
+  logic registers_rst_n;
+
+  reset_stage candidates_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (candidates_rst_n)
+  );
+
+  reset_stage history_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (history_rst_n)
+  );
+
+  reset_stage accepts_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (accepts_rst_n)
+  );
+
+  reset_stage frames_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (frames_rst_n)
+  );
+
+  reset_stage outputs_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (outputs_rst_n)
+  );
+
+  reset_stage registers_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (registers_rst_n)
+  );
+
   // front-end ports
   assign fe_data[0] = fe0_data;
   assign fe_data[1] = fe1_data;
@@ -178,10 +230,26 @@ module cathode_readout #(
     logic        write_enable;
     logic [8:0]  write_address;
     logic [63:0] write_data;
+    logic        lane_rst_n;
+    logic        bank_rst_n;
+
+    reset_stage lane_reset (
+      .clk       (clk),
+      .rst_in_n  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (lane_rst_n)
+    );
+
+    reset_stage bank_reset (
+      .clk       (clk),
+      .rst_in_n  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (bank_rst_n)
+    );
 
     intake_lane lane (
       .clk                  (clk),
-      .rst_n                (core_rst_n),
+      .rst_n                (lane_rst_n),
       .scan_en              (scan_en),
       .fe_data              (fe_data[g]),
       .fe_valid             (fe_valid[g]),
@@ -202,7 +270,7 @@ module cathode_readout #(
 
     event_buffer bank (
       .clk           (clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (bank_rst_n),
       .scan_en       (scan_en),
       .test_mode     (test_mode),
       .write_clk     (write_clk),
@@ -222,7 +290,7 @@ module cathode_readout #(
   // candidates and history
   candidate_loop candidates (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (candidates_rst_n),
     .tc_valid             (tc_valid),
     .tc_data              (tc_data),
     .cfg_group_enable     (cfg_group_enable),
@@ -253,7 +321,7 @@ module cathode_readout #(
     .HISTORY_DEPTH (HISTORY_DEPTH)
   ) history (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (history_rst_n),
     .cfg_timeout         (cfg_timeout),
     .cfg_window_before   (cfg_window_before),
     .cfg_window_after    (cfg_window_after),
@@ -275,7 +343,7 @@ module cathode_readout #(
   // accepts and frames
   accept_queue accepts (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (accepts_rst_n),
     .l1a_valid           (l1a_valid),
     .l1a_bx              (l1a_bx),
     .l1a_evn             (l1a_evn),
@@ -302,7 +370,7 @@ module cathode_readout #(
     .FIFO_DEPTH (OUTPUT_FIFO_DEPTH)
   ) frames (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (frames_rst_n),
     .head_valid         (head_valid),
     .head_evn           (head_evn),
     .head_bx            (head_bx),
@@ -329,7 +397,7 @@ module cathode_readout #(
     .FIFO_DEPTH (OUTPUT_FIFO_DEPTH)
   ) outputs (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (outputs_rst_n),
     .header_push   (header_push),
     .header_word   (header_word),
     .read_issued   (read_issued),
@@ -349,7 +417,7 @@ module cathode_readout #(
     .aclk                (aclk),
     .arst_n              (axi_rst_n),
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (registers_rst_n),
     .s_axi_awaddr        (s_axi_awaddr),
     .s_axi_awvalid       (s_axi_awvalid),
     .s_axi_awready       (s_axi_awready),

@@ -83,6 +83,8 @@ module frame_builder #(
   logic [4:0]  truncated_mask;
   logic [4:0]  overlong_mask;
   logic        read_issued_before;
+  logic        popped;
+  logic        popped_before;
   logic [RESERVED_BITS-1:0] reserved;
   logic        taken_seen;
 
@@ -102,7 +104,8 @@ module frame_builder #(
   logic        trailer_request;
 
   // No pop in the cycle after a trailer request. A trailer enters the fifo two
-  // cycles after its request and a header one cycle after its pop, so they would meet.
+  // cycles after its request and a header two cycles after its pop, so a pop
+  // that soon could meet the trailer.
   assign pop = head_valid
             && !frame_active
             && !trailer_push
@@ -140,13 +143,16 @@ module frame_builder #(
               && !slot_state(slot_filling, effective_slot_index)
               && (pop || (reserved <= RESERVED_BITS'(CAPACITY - 1)));
 
-  // The trailer is requested three cycles after the last read at the earliest,
-  // because the output stage folds each word into its crc a cycle after the
-  // word enters the fifo, and the trailer word must take the finished crc.
+  // The trailer is requested three cycles after the last read or the pop at
+  // the earliest, because the output stage folds each word into its crc a
+  // cycle after the word enters the fifo, and the trailer word must take the
+  // finished crc. The pop matters in a frame without groups.
   assign trailer_request = frame_active
                         && !reading
                         && !read_issued
                         && !read_issued_before
+                        && !popped
+                        && !popped_before
                         && (reserved <= RESERVED_BITS'(CAPACITY - 1));
 
   assign trailer_masks = {overlong_mask, truncated_mask};
@@ -168,6 +174,8 @@ module frame_builder #(
       read_address <= 9'd0;
       read_issued <= 1'b0;
       read_issued_before <= 1'b0;
+      popped <= 1'b0;
+      popped_before <= 1'b0;
       header_push <= 1'b0;
       trailer_push <= 1'b0;
       slot_unpin <= 15'd0;
@@ -218,6 +226,8 @@ module frame_builder #(
 
       read_issued <= issue;
       read_issued_before <= read_issued;
+      popped <= pop;
+      popped_before <= popped;
       header_push <= pop;
       trailer_push <= trailer_request;
     end

@@ -114,15 +114,33 @@ module output_stage #(
 
   assign trailer_crc = ~crc32_next;
 
-  // Words into the fifo, exactly one source at a time. The header comes
-  // straight from the frame builder's registers to keep the accept latency.
+  // The header crosses the die from the frame builder, so it is registered
+  // here first. It still enters the fifo a cycle ahead of the first data word.
+  logic         header_arrived;
+  logic [63:17] header_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_arrived <= 1'b0;
+    end else begin
+      header_arrived <= header_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_push) begin
+      header_held <= header_word;
+    end
+  end
+
+  // words into the fifo, exactly one source at a time
   logic        stage_valid;
   logic [64:0] stage_word;
 
   always_comb begin
     stage_valid = 1'b1;
-    if (header_push) begin
-      stage_word = {1'b0, header_word, 17'h00000};
+    if (header_arrived) begin
+      stage_word = {1'b0, header_held, 17'h00000};
     end else if (read_arriving) begin
       stage_word = {1'b0, read_data};
     end else if (trailer_pending) begin
@@ -139,8 +157,8 @@ module output_stage #(
       crc_load <= 1'b0;
       crc_first <= 1'b0;
     end else begin
-      crc_load <= header_push || read_arriving;
-      crc_first <= header_push;
+      crc_load <= header_arrived || read_arriving;
+      crc_first <= header_arrived;
       if (crc_load) begin
         crc <= crc64_next;
       end

@@ -1,0 +1,20 @@
+module reset_stage (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage <= 1'b0;
+    end else begin
+      stage <= 1'b1;
+    end
+  end
+
+  assign rst_out_n = test_mode ? rst_in_n : stage;
+
+endmodule
