@@ -750,6 +750,8 @@ module cathode_readout_tb;
       mismatch($sformatf("edge %0d: awready and wready differ", k));
     if ((s_axi_awready === 1'b1 || s_axi_arready === 1'b1) && (a < axi_take_from || rst_n !== 1'b1 && k >= core_reset_at + 4))
       mismatch($sformatf("edge %0d: AXI ready high while a reset holds the interface", k));
+    if ((s_axi_awready === 1'b1 || s_axi_arready === 1'b1) && rst_n === 1'b1 && test_mode === 1'b0 && e < core_take_from)
+      mismatch($sformatf("edge %0d: AXI ready high before the core takes inputs again at edge %0d", k, core_take_from));
     if (s_axi_awready === 1'b1 && !prev_both_valid)
       mismatch($sformatf("edge %0d: awready without write address and data valid the cycle before", k));
     if (s_axi_bvalid !== 1'b1 && s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b1 && s_axi_rvalid !== 1'b0)
@@ -968,7 +970,7 @@ module cathode_readout_tb;
 
   task automatic core_reset_release();
     rst_n = 1;
-    core_take_from = cycle + 3;
+    core_take_from = cycle + 4;
     if (model.trace)
       $display("trace edge %0d: core reset released", cycle);
   endtask
@@ -1614,26 +1616,33 @@ module cathode_readout_tb;
         @(posedge clk);
       #(edge_clear_offset());
       core_reset_assert();
-      repeat (RST_MIN_CYCLES) @(posedge clk);
+      repeat (RST_MIN_CYCLES - 8) @(posedge clk);
       traffic(0, 0);
+      // a read offered in reset is held across the release
+      if (sweep % 5 != 0 && sweep % 2 == 1)
+        id = axi_submit(0, chance(500) ? ADDR_ID : ADDR_QUALITY, 0, 0, 1);
+      repeat (8) @(posedge clk);
       #(edge_clear_offset());
       core_reset_release();
-      // inputs on the first three edges: only the third is taken
+      // inputs on the first four edges: only the fourth is taken
       if (sweep % 5 == 0) begin
         id = axi_submit(write, ADDR_QUALITY, write ? 32'd5 : 32'd0, 4'hF, 1);
-        fe_stray[0] = 3;
-        for (int i = 0; i < 3; i++) begin
+        fe_stray[0] = 4;
+        for (int i = 0; i < 4; i++) begin
           cand_directed.push_back({12'(100 + i), 9'(96 * (i + 1) + 40), 4'd0, 4'd15, 3'd0});
           cand_directed_force.push_back(1);
         end
         accept_directed.push_back(12'd90);
         accept_directed.push_back(12'd91);
+        accept_directed.push_back(12'd92);
+        accept_directed.push_back(12'd93);
         accept_directed.push_back(12'd102);
         wait_op(id);
         if (write)
           reg_read(ADDR_QUALITY, value);
       end else begin
-        id = axi_submit(0, chance(500) ? ADDR_ID : ADDR_QUALITY, 0, 0, 1);
+        if (sweep % 2 == 0)
+          id = axi_submit(0, chance(500) ? ADDR_ID : ADDR_QUALITY, 0, 0, 1);
         wait_op(id);
       end
       wait_directed_done();
