@@ -176,19 +176,23 @@ module track_history #(
   end
 
   // window compare
-  logic [11:0] bx_offset;
-  logic [8:0]  window_span;
+  // An entry hits when its distance from the accept, entry_bx - match_bx
+  // modulo 4096, is at most WINDOW_AFTER or at least 4096 - WINDOW_BEFORE.
+  // This equals the window of the interface, since the window is shorter
+  // than 4096, and it leaves one subtraction per entry in the compare cycle.
+  logic [11:0] before_limit;
+  logic        before_open;
   logic [PLACES-1:0] hit;
   logic [PLACES-1:0] at_or_after_tail;
 
-  assign bx_offset = {4'd0, cfg_window_before} - match_bx;
-  assign window_span = {1'b0, cfg_window_before} + {1'b0, cfg_window_after};
+  assign before_limit = 12'd0 - {4'd0, cfg_window_before};
+  assign before_open = cfg_window_before != 8'd0;
 
   always_comb begin
     for (int p = 0; p < PLACES; p++) begin
       logic [11:0] distance;
-      distance = entry_bx[p] + bx_offset;
-      hit[p] = live[p] && distance <= {3'd0, window_span};
+      distance = entry_bx[p] - match_bx;
+      hit[p] = live[p] && (distance <= {4'd0, cfg_window_after} || (before_open && distance >= before_limit));
       at_or_after_tail[p] = PLACE_BITS'(p) >= tail;
     end
   end
