@@ -1,0 +1,73 @@
+# Back end from the placed database: clock tree, routing, fill, GDS and the
+# hand-off views, with the scripts and settings of flow/ run by the stock
+# flow on laypnr. Included by the top Makefile after tools/layout.mk.
+
+BACKEND_FILES = $(LAYOUT_BUILD)/results
+HANDOFF_DEF = $(BACKEND_FILES)/final.def
+HANDOFF_GDS = $(BACKEND_FILES)/final.gds
+HANDOFF_NETLIST = $(BACKEND_FILES)/final.v
+HANDOFF_SPEF = $(BACKEND_FILES)/final.spef
+HANDOFF_SDC = $(BACKEND_FILES)/final.sdc
+
+# Run-time copies of two platform files. The KLayout technology gains a layer
+# for each metal's fill (datatype 28), which it otherwise streams to no layer,
+# and drops the soft placement blockages, which have no layer in the kit.
+# Fill stays off met5, which the top routes over the block.
+FILL_LYT = $(LAYOUT_BUILD)/views/sky130hd_fill.lyt
+FILL_RULES = $(LAYOUT_BUILD)/views/fill.json
+
+$(FILL_LYT): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(dir $@)
+	sed -e "s/layer_map('areaid.analog/layer_map('met1.FILL : 36\/28';'met2.FILL : 41\/28';'met3.FILL : 34\/28';'met4.FILL : 51\/28';'met5.FILL : 59\/28';'areaid.analog/" \
+	  -e 's/<produce-placement-blockages>true/<produce-placement-blockages>false/' $< > $@
+
+$(FILL_RULES): $(FLOW_HOME)/platforms/sky130hd/fill.json
+	mkdir -p $(dir $@)
+	python3 -c "import json, sys; rules = json.load(open(sys.argv[1])); del rules['layers']['met5']; \
+	  json.dump(rules, open(sys.argv[2], 'w'), indent=2)" $< $@
+
+.PHONY: cts route final handoff clock-report
+
+# The tree builder's own options: a skew bound, the slew aim at the
+# registers and plain trees, with the aims set in flow/backend.mk.
+BACKEND_CTS = $(ORFS) 'CTS_TOOL_ARGS=-max_skew $$(CLOCK_SKEW_AIM) -max_slew $$(CLOCK_SINK_SLEW) -no_timing'
+
+# each stage restarts from the saved database of the one before
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/backend.mk \
+  flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/scan_enable_repair.tcl
+	$(BACKEND_CTS) $(ORFS_KEEP_NETLIST) do-4_1_cts do-4_cts
+
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/post_global_route.tcl \
+  flow/scan_enable_repair.tcl
+	$(ORFS) $(ORFS_KEEP_NETLIST) do-5_1_grt
+
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb flow/post_route.tcl
+	$(ORFS) $(ORFS_KEEP_NETLIST) do-5_2_route
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_2_route.odb
+	$(ORFS) $(ORFS_KEEP_NETLIST) do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(LAYOUT_RESULTS)/5_route.odb
+
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(FILL_RULES)
+	$(ORFS) $(ORFS_KEEP_NETLIST) FILL_CONFIG=$(FILL_RULES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb $(FILL_LYT) scripts/gds_finish.py
+	$(ORFS) $(ORFS_KEEP_NETLIST) KLAYOUT_TECH_FILE=$(FILL_LYT) do-gds
+	klayout -zz -rd gds_file=$@ -r scripts/gds_finish.py
+
+final: $(LAYOUT_RESULTS)/6_final.gds
+
+handoff: final
+	cp $(LAYOUT_RESULTS)/6_final.def $(HANDOFF_DEF)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_GDS)
+	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_NETLIST)
+	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_SPEF)
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(HANDOFF_SDC)
+
+# insertion delay and skew of the routed tree at the slow corner
+clock-report: handoff
+	CLOCK_REPORT_DESIGN=$(HANDOFF_DEF) CLOCK_REPORT_SPEF=$(HANDOFF_SPEF) \
+	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
