@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/cathode_readout.toml
 
 include tools/flow.mk
 include tools/layout.mk
+include tools/backend.mk
 include tools/sim.mk
 
 .PHONY: all lint bench mutants model early check equivalence-placed layout-image ci

@@ -77,3 +77,6 @@ export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/check_placed.tcl
 # held by scripts/check_floorplan.tcl
 export UTILIZATION_LIMIT = 47
 export TOP_SUPPLY_LAYER = met5
+
+# back end: clock tree to GDS
+include $(LAYOUT_DIR)/backend.mk

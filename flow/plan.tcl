@@ -52,20 +52,29 @@ set clock_channel_y [expr { [lindex $row_y 2] + $sram_height + $channel_height /
 # Each band is a box and the pattern of the instance names of its units. A
 # bank's band is the lower half of the channel above its row, round the read
 # pins, and a lane's is the west strip beside its row and half of each channel.
-# The frame builder stands in the east strip beside the accept queue, not at
-# the south edge: the queue's head, and the history's match result through the
-# queue's bypass, reach it without a register, so the field between them cost
-# 9.7 ns (place_a_bands_1 in runs/placement_a.rst).
+# The frame builder's sequencer stands in the north band beside the accept
+# queue, whose head it pops without a register, and its output stage at the
+# south pins, where ser_ready acts on it directly (place_a_bands_1 in
+# runs/placement_a.rst).
 set field_top [expr { [lindex $row_y 4] + $sram_height }]
 set field_east [expr { $high_x + $sram_width }]
 set west_band_edge [expr { $low_x - $::env(MACRO_HALO) }]
 set unit_bands {}
 dict set unit_bands north [list \
   [list $core_llx [expr { $field_top + $channel_height / 2.0 }] [expr { $field_east + $::env(MACRO_HALO) }] $core_ury] \
-  {^(history|candidates|accepts)\.}]
+  {^(history|candidates|accepts|frames)\.}]
 dict set unit_bands east [list \
   [list [expr { $field_east + $::env(MACRO_HALO) }] $row0_y $b_core_urx $core_ury] \
-  {^(registers|frames)\.}]
+  {^registers\.}]
+# The top's own cells are the OR of the five banks' read data, which belongs
+# on the read spine between the columns.
+dict set unit_bands spine [list \
+  [list [expr { $spine_x - $spine / 2.0 + $::env(MACRO_HALO) }] $row0_y \
+    [expr { $spine_x + $spine / 2.0 - $::env(MACRO_HALO) }] $field_top] \
+  {^\\?_[0-9]+_$}]
+dict set unit_bands south [list \
+  [list $core_llx $core_lly $b_core_urx [expr { $row0_y - $::env(MACRO_HALO) }]] \
+  {^outputs\.}]
 for { set group 0 } { $group < 5 } { incr group } {
   set bottom [lindex $row_y $group]
   set top [expr { $bottom + $sram_height }]

@@ -9,6 +9,9 @@ gds = "build/flow/results/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# the layout was made with a copy of the kit's LEF that gives the inputs
+# their gate area, so that antenna repair and the antenna check see them
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,23 @@
+# clock tree
+export PRE_CTS_TCL = $(LAYOUT_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(LAYOUT_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# aims of the tree builder, and the tap square and loads per driver of the own tree
+export CLOCK_SKEW_AIM = 0.25
+export CLOCK_SINK_SLEW = 0.16
+export CLOCK_TAP_PITCH = 140
+export CLOCK_DRIVE_FANOUT = 6
+export HOLD_SLACK_MARGIN = 0.2
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/post_route.tcl
+
+# finish
+export USE_FILL = 1

@@ -1,0 +1,121 @@
+# Every clock branch (a tap or aclk) that arrives early on average gets delay
+# cells ahead of its driver until it is within the tolerance of the latest.
+
+# cells and their delay at the slow corner ahead of one tap, as measured on
+# the routed tree
+set ::clock_delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.91
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.58
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.46
+  sky130_fd_sc_hd__clkbuf_1 0.25
+}
+
+proc clock_tree_sinks { net } {
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if { [string match sky130_fd_sc_hd__clk*buf* $master] } {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lappend sinks {*}[clock_tree_sinks [get_nets -of_objects $output]]
+    } elseif { ![string match sky130_fd_sc_hd__sdlclkp_* $master] } {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# {name, the pin ahead of which delay goes, sinks}; aclk's delay goes at its port
+proc clock_branches { } {
+  set branches {}
+  foreach cell [get_cells -quiet {clock_tap* clock_gated_tap*}] {
+    set name [get_full_name $cell]
+    lappend branches [list $name [get_pins $name/A] \
+      [clock_tree_sinks [get_nets -of_objects [get_pins $name/X]]]]
+  }
+  lappend branches [list aclk {} [clock_tree_sinks [get_nets aclk]]]
+  return $branches
+}
+
+# Puts one delay cell ahead of the pin (or of all loads of aclk) beside it and
+# returns the new cell. The trunk is held against repair, so it is freed for
+# the insertion and held again.
+proc insert_clock_delay { ahead cell } {
+  if { $ahead == {} } {
+    set loads [get_pins -of_objects [get_nets aclk] -filter "direction == input"]
+  } else {
+    set loads [list $ahead]
+  }
+  lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set held_cells [get_cells -quiet -of_objects $loads -filter "full_name =~ clock_*"]
+  set held_nets [get_nets -of_objects $loads]
+  if { $held_cells != {} } {
+    unset_dont_touch $held_cells
+  }
+  unset_dont_touch $held_nets
+  set delay [insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+    -buffer_name clock_delay -net_name clock_delay]
+  if { $held_cells != {} } {
+    set_dont_touch $held_cells
+  }
+  set_dont_touch $held_nets
+  set_dont_touch $delay
+  set_dont_touch [get_nets -of_objects [get_pins [get_full_name $delay]/X]]
+  return $delay
+}
+
+# With estimate, the wires are estimated again after each cell and the
+# branch is measured afresh; without, the cells are chosen from the table,
+# because extracted wires are not updated until the layout is routed again.
+# Returns the new cells.
+proc balance_clock_branches { tolerance estimate } {
+  # every branch is measured before any cell goes in, because a changed net
+  # loses its extracted wires
+  set branches [clock_branches]
+  set means {}
+  foreach branch $branches {
+    lappend means [mean_arrival [lindex $branch 2]]
+  }
+  set target [tcl::mathfunc::max {*}$means]
+  puts [format "clock balance: latest branch at %.3f ns" $target]
+
+  set added {}
+  foreach branch $branches before $means {
+    lassign $branch name ahead sinks
+    set missing [expr { $target - $before }]
+    set inserted 0
+    while { $missing >= $tolerance } {
+      set chosen ""
+      foreach { cell delay } $::clock_delay_cells {
+        if { $delay <= $missing + $tolerance / 2.0 } {
+          set chosen $cell
+          break
+        }
+      }
+      if { $chosen == "" } {
+        break
+      }
+      set delay_cell [insert_clock_delay $ahead $chosen]
+      lappend added $delay_cell
+      set ahead [get_pins [get_full_name $delay_cell]/A]
+      incr inserted
+      if { $estimate } {
+        estimate_parasitics -placement
+        set missing [expr { $target - [mean_arrival $sinks] }]
+      } else {
+        set missing [expr { $missing - [dict get $::clock_delay_cells $chosen] }]
+      }
+    }
+    puts [format "clock balance: %-30s %5d sinks %7.3f ns, %d delay cells" $name [llength $sinks] $before $inserted]
+  }
+  return $added
+}

@@ -1,0 +1,17 @@
+# scan enable on routed estimates
+global_route -start_incremental
+estimate_parasitics -global_routing
+source $::env(LAYOUT_DIR)/scan_enable_repair.tcl
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+
+# The margin covers the macro inputs, whose gate areas are only estimates.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3

@@ -1,0 +1,50 @@
+# The routed clock branches differ from their estimates by up to half a
+# nanosecond, so they are evened out once more on extracted wires, and the
+# delay cells are routed in as an ECO.
+source $::env(LAYOUT_DIR)/clock_balance.tcl
+
+# extracted wires reach the timer of every corner only through a SPEF file
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_balance.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_balance.spef
+
+set block [ord::get_db_block]
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+set added [balance_clock_branches 0.1 0]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# nets whose pins were added or moved lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $places $name] && [dict get $places $name] == [$inst getLocation] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "clock balance: [llength $added] delay cells, [dict size $touched] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_balance_drc.rpt -verbose 1
+if { [check_antennas] } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_balance_drc.rpt -verbose 1
+}
