@@ -2,7 +2,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 
-HISTORY_DEPTH ?= 87
+HISTORY_DEPTH ?= 84
 SIGNOFF_CONFIG := signoff/cathode_readout.toml
 
 include tools/flow.mk

@@ -149,4 +149,4 @@ missed.
        output stage at the south pins, joined only through registers and a
        registered credit, keeping the 7-cycle latency. Counter increments are
        registered at the register file.
-     - placement runs ``place_a_bands_1`` and later in ``runs/``; the bench
+     - placement runs ``place_a_bands_1`` to ``place_a_10``; every bench run

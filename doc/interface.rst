@@ -38,7 +38,7 @@ Parameters
      - value
      - meaning
    * - ``HISTORY_DEPTH``
-     - 87 (48 to 96)
+     - 84 (48 to 96)
      - live history entries at most
    * - ``GROUPS``
      - 5

@@ -1,7 +1,7 @@
 # The constraints hold scan_en constant, which hides its buffer tree from
 # repair, so the tree is repaired with the shift enable free. It is then held,
-# or timing repair would take its buffers out again. The port's own net stays
-# free, so that later repair can buffer it.
+# or timing repair would take its buffers out again. The port's own net is
+# left free, so that this and later repair can buffer it.
 proc scan_enable_tree { net } {
   set tree {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -19,6 +19,8 @@ set tree [scan_enable_tree $scan_enable]
 if { $tree != {} } {
   unset_dont_touch $tree
 }
+# the port's net was held since placement and reaches buffers across the die
+unset_dont_touch $scan_enable
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
 set_dont_touch [scan_enable_tree $scan_enable]

@@ -1,5 +1,5 @@
 module cathode_readout #(
-  parameter int HISTORY_DEPTH = 87
+  parameter int HISTORY_DEPTH = 84
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -297,3 +297,102 @@ ideal clocks. Placed utilization is 43.67%. The eight chains hold 1,103 or
 1,104 of the 8,829 scan flops each. The placed netlist was proved equal to the
 RTL, and ``signoff run --early`` on the placed DEF passed lock, exceptions,
 constrained, sdc and the tap rule.
+
+Split frame builder with unit bands
+-----------------------------------
+
+After the frame builder was split into a sequencer and an output stage
+(review row F1), the sequencer joined the north band and the output stage got
+a band of its own at the south pins. The bands are now the default
+(``UNIT_BANDS = 1``). Synthesis keeps the borders of ``event_buffer`` and
+``output_stage`` even with the units named: in a first try the banks' AND
+with the group select had been merged into the output stage's cells and
+pulled south, and the select then snaked across the field
+(``group[3].bank.group_select`` to ``outputs.ser_data[23]``, -2.54 ns).
+
+Run place_a_5 met the functional paths within 0.18 ns, but the core reset
+missed recovery by 2.03 ns::
+
+    registers.lane_error_seen[9]/RESET_B   required 12.39   arrival 14.42   -2.03
+      core_reset.stages[1] -> mux2i -> 40 repair buffers in a chain -> east strip
+
+The floorplan and placement repair had built the reset's fan-out to 7,009
+flops as a chain of buffers and inverters. ``flow/reset_tree.tcl`` now takes
+every net that reaches over a thousand reset pins, removes its repeaters
+(929 here) and builds a tree by location of fan-out 24, as the scan enable
+gets. Run place_a_6 then met recovery, and its worst path is the history's
+window compare again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - worst path
+   * - place_a_5
+     - -2.030
+     - -25.3
+     - +0.013
+     - core reset recovery
+   * - place_a_6
+     - -0.208
+     - -0.89
+     - +0.012
+     - ``cfg_window_before`` to ``history.hit_vector[12]``
+
+In place_a_6 every unit lies in its band (north 99.8%, lanes 99.5 to 100%,
+banks 70 to 92%, east 99.8%, south 99.9%), 814 of 61,268 cells lie in outline
+B's strip, utilization is 43.79%, the eight chains hold 1,117 flops each, the
+placed netlist was proved equal to the RTL, and ``make place-check`` passed.
+The window compare (a 12-bit add and compare per entry, with the window bound
+computed from the configuration in the same cycle) is the next RTL change if
+the tree and routing take the margin away.
+
+Reset stages, header register and window compare
+------------------------------------------------
+
+At ``HISTORY_DEPTH`` 87 in the named netlist, four more runs followed the
+worst placed path from one RTL cause to the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ns)
+     - worst path
+   * - place_a_7
+     - read-bus OR cells held to the spine
+     - -1.718
+     - core reset recovery through the reset tree's root
+   * - place_a_8
+     - one ``reset_stage`` flop of the core reset for each unit
+     - -2.640
+     - ``frames.header_push`` to ``outputs.ser_data[40]``, the header
+       crossing the die into the output register without a register
+   * - place_a_9
+     - header registered at the output stage
+     - -1.169
+     - ``accepts.pin_bx[0]`` to ``history.hit_vector[10]``
+   * - place_a_10
+     - window compare as a distance from the accept
+     - -1.012
+     - ``accepts.pin_bx[0]`` to ``history.hit_vector[61]``
+
+In place_a_8 the reset recovery is met with 2.48 ns to spare, and from
+place_a_9 on the worst path is the history's window compare alone. In
+place_a_10 it is a single 12-bit subtraction, which synthesis built for area
+as a ripple of ten ``fa_1`` carries at about 0.91 ns each::
+
+    accepts.pin_bx[0]/Q                      0.890
+    history._29279_/COUT (fa_1) ... _29288_  2.943 .. 11.218
+    history.hit_vector[61]/D                 12.442   slack -1.012
+
+Placement repair does not resize it, and the timing repair after the clock
+tree does: the same netlist reached +0.37 ns at global route (backend_a_6 in
+``runs/backend_a.rst``). The placed figure of the final netlist therefore
+misses the trial target of about -0.6 ns by 0.4 ns, while every later stage
+meets timing. Synthesis for speed on this compare is the next step if margin
+is wanted at placement.

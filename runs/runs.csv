@@ -10,3 +10,19 @@ place_a_bands_3,placed,-0.219,-0.503,0.054,,,3565166,placement_a.rst
 place_a_bands_4,placed,-0.907,-3.912,0.008,,,3557122,placement_a.rst
 place_a_bands_5,placed,-0.392,-0.771,0.005,,,3558648,placement_a.rst
 place_a_bands_6,placed,-1.221,-19.648,-0.002,,,3571061,placement_a.rst
+backend_a_1,clock tree (tree builder alone),0.420,0.000,0.101,,,,backend_a.rst
+backend_a_2,final (spine lines; clock 4.09 ns),0.742,0.000,0.099,704,0,3476758,backend_a.rst
+backend_a_3,final (taps; clock trimmed after routing),1.062,0.000,0.089,0,0,3479868,backend_a.rst
+backend_a_4,final (sectors not split by side),0.939,0.000,0.094,0,0,3484521,backend_a.rst
+backend_a_5,clock tree,1.420,0.000,0.200,,,3477102,backend_a.rst
+backend_a_5,global route,1.228,0.000,0.198,0,,3488814,backend_a.rst
+backend_a_5,detailed route,,,,,0,3490461,backend_a.rst
+backend_a_5,final,1.092,0.000,0.141,0,0,3490461,backend_a.rst
+place_a_5,placed,-2.030,-25.286,0.013,,,3588266,placement_a.rst
+place_a_6,placed,-0.208,-0.890,0.012,,,3543125,placement_a.rst
+place_a_7,placed,-1.718,-108.915,0.016,,,3560225,placement_a.rst
+place_a_8,placed,-2.640,-224.321,0.026,,,3556216,placement_a.rst
+place_a_9,placed,-1.169,-41.708,0.009,,,3574354,placement_a.rst
+place_a_10,placed,-1.012,-49.885,0.027,,,3574459,placement_a.rst
+backend_a_6,global route,0.370,0.000,,0,,,backend_a.rst
+backend_a_6,final,0.510,0.000,,0,0,3606036,backend_a.rst

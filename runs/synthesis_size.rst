@@ -170,3 +170,38 @@ count differs from the flat netlist's, so the depth was chosen again on it
 ``HISTORY_DEPTH`` is 87, whose 38,161 cells come nearest 38,000. As before,
 synthesis buffers the history's wide fan-outs from a certain depth on, here
 from 87.
+
+After the later RTL changes
+---------------------------
+
+The reset stages, the registered header and the new window compare moved the
+count of depth 87 to 39,345 cells (965 of them buffers), so the depth was set
+once more on the RTL as it then stood (``SYNTH_DIR=build/synth/cur_N``, named
+synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HISTORY_DEPTH``
+     - synth_cells
+     - logic_cells
+     - buffers
+   * - 84
+     - 38,104
+     - 37,190
+     - 912
+   * - 85
+     - 38,480
+     - 37,554
+     - 924
+   * - 86
+     - 38,641
+     - 37,821
+     - 818
+   * - 87
+     - 39,345
+     - 38,378
+     - 965
+
+``HISTORY_DEPTH`` is 84, at 38,104 cells the nearest to 38,000.
+

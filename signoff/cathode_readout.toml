@@ -33,12 +33,6 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
-
 # the specification budgets the scan ports in shift mode only and the
 # functional ports in functional mode only, while every port needs a delay in
 # every mode. outside their own mode the scan ports get half a core period and
@@ -58,3 +52,8 @@ output_ns = [0.0, 20.0]
 [[timing.macro_pin]]
 name = ["group*.bank.*_half.macro/addr0*", "group*.bank.*_half.macro/addr1*", "group*.bank.*_half.macro/wmask0*"]
 reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets; they are held to the 0.5 ns of the SDC"
+
+[[allow]]
+what = "unread_input"
+names = ["tc_data[0]", "tc_data[1]", "tc_data[2]"]
+reason = "bits 2:0 of the track candidate are unused and ignored by the interface's candidate format"

@@ -6,7 +6,7 @@ package crb_model;
   localparam int SLOT_WORDS = 144;
   localparam int EVENT_WORDS = 192;
   localparam int QUEUE_DEPTH = 16;
-  localparam int HISTORY_DEPTH = 87;
+  localparam int HISTORY_DEPTH = 84;
   localparam int FE_START_MAX = 128;
   localparam int FE_EVENT_MAX = 256;
   localparam int FE_GAP_MAX = 8;
