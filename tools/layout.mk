@@ -5,6 +5,9 @@ LAYOUT_VARIANT ?= a
 LAYOUT_BUILD = $(CURDIR)/build/flow
 LAYOUT_NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
 
+# the flow names the netlist by its full path, synthesis by the relative one
+$(CURDIR)/$(SYNTH_NETLIST): $(SYNTH_NETLIST) ;
+
 # UNIT_BANDS = 1 has synthesis name every cell after its unit, and global
 # placement hold each unit to its band (flow/unit_bands.tcl)
 UNIT_BANDS ?= 1
