@@ -10,7 +10,7 @@ include tools/layout.mk
 include tools/backend.mk
 include tools/sim.mk
 
-.PHONY: all lint bench mutants model early check equivalence-placed layout-image ci
+.PHONY: all lint bench mutants model early check equivalence-placed layout-image ci signoff
 
 all: place
 
@@ -51,3 +51,7 @@ layout-image:
 	python3 scripts/layout_picture.py $(LAYOUT_DEF) runs/placed_$(LAYOUT_VARIANT).png 600 \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# the whole sign-off of outline A on the hand-off views, and the clock report
+signoff: handoff clock-report
+	signoff run $(SIGNOFF_CONFIG)

@@ -234,3 +234,31 @@ Not checked
 
 drc, lvs, power and ir were not run on these layouts. The hand-off SPEF is
 the flow's own extraction with the nominal rules, for one corner.
+
+The final netlist
+-----------------
+
+After the unit bands, the split frame builder, the reset stages and the new
+window compare, ``HISTORY_DEPTH`` 84 was taken through the same back end
+(``make synth place final handoff clock-report``, run backend_a_7). Placement
+(place_a_11) read -0.835 ns with ideal clocks, the worst path again the
+window compare's ripple carries. Timing repair after the tree brought it to
++0.73 ns at global route and +0.70 ns in the flow's final report. Global
+routing ended with no overflow (the first routes had 13,470 tracks over, on
+the channel mouths), detailed routing with no violation, and antenna repair
+inserted 85 diodes. The clock report on the routed SPEF::
+
+    group                    pins      min      max     mean     skew
+    clk registers            8715    3.110    3.394    3.231    0.284
+    clk macro pins             20    3.109    3.366    3.217    0.257
+    aclk registers             95    3.187    3.195    3.192    0.009
+    crossing clk              746    3.133    3.332    3.228    0.199
+    crossing skew 0.199 ns
+    largest clock slew at a sink 0.167 ns
+    clock tree within 3.5 ns insertion and 0.6 ns skew
+
+The scan enable's port net had been held since placement, so its first
+buffers saw edges of 12 ns at sign-off on the depth-87 layout; it is now
+buffered by the repair after the tree (``flow/scan_enable_repair.tcl``), and
+sign-off's electrical check passes on the depth-84 layout.
+

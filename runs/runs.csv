@@ -26,3 +26,6 @@ place_a_9,placed,-1.169,-41.708,0.009,,,3574354,placement_a.rst
 place_a_10,placed,-1.012,-49.885,0.027,,,3574459,placement_a.rst
 backend_a_6,global route,0.370,0.000,,0,,,backend_a.rst
 backend_a_6,final,0.510,0.000,,0,0,3606036,backend_a.rst
+place_a_11,placed,-0.835,-19.640,,,,3603597,placement_a.rst
+backend_a_7,global route,0.730,0.000,,0,,,backend_a.rst
+backend_a_7,final,0.700,0.000,,0,0,3603597,backend_a.rst

@@ -57,3 +57,7 @@ reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no ce
 what = "unread_input"
 names = ["tc_data[0]", "tc_data[1]", "tc_data[2]"]
 reason = "bits 2:0 of the track candidate are unused and ignored by the interface's candidate format"
+
+[[retimed]]
+registers = ["accepts.queue_lost*", "frames.header_word[17]"]
+reason = "synthesis re-encodes the queue's lost flags and the header bit they feed; the netlist and the placed netlist are proved equal to the RTL as a whole by the equivalence check (make equivalence-placed)"
