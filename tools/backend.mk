@@ -33,17 +33,26 @@ $(FILL_RULES): $(FLOW_HOME)/platforms/sky130hd/fill.json
 BACKEND_CTS = $(ORFS) 'CTS_TOOL_ARGS=-max_skew $$(CLOCK_SKEW_AIM) -max_slew $$(CLOCK_SINK_SLEW) -no_timing'
 
 # each stage restarts from the saved database of the one before
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/backend.mk \
-  flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/scan_enable_repair.tcl
+$(STAMP_DIR)/cts_$(LAYOUT_VARIANT): flow/backend.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl \
+  flow/scan_enable_repair.tcl FORCE
+	$(stamp_content)
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(STAMP_DIR)/cts_$(LAYOUT_VARIANT)
 	$(BACKEND_CTS) $(ORFS_KEEP_NETLIST) do-4_1_cts do-4_cts
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/post_global_route.tcl \
-  flow/scan_enable_repair.tcl
+$(STAMP_DIR)/global_route_$(LAYOUT_VARIANT): flow/pre_global_route.tcl flow/post_global_route.tcl \
+  flow/scan_enable_repair.tcl FORCE
+	$(stamp_content)
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(STAMP_DIR)/global_route_$(LAYOUT_VARIANT)
 	$(ORFS) $(ORFS_KEEP_NETLIST) do-5_1_grt
 
-$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb flow/post_route.tcl
+$(STAMP_DIR)/route_$(LAYOUT_VARIANT): flow/post_route.tcl FORCE
+	$(stamp_content)
+
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(STAMP_DIR)/route_$(LAYOUT_VARIANT)
 	$(ORFS) $(ORFS_KEEP_NETLIST) do-5_2_route
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_2_route.odb
@@ -54,18 +63,23 @@ route: $(LAYOUT_RESULTS)/5_route.odb
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(FILL_RULES)
 	$(ORFS) $(ORFS_KEEP_NETLIST) FILL_CONFIG=$(FILL_RULES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb $(FILL_LYT) scripts/gds_finish.py
+$(STAMP_DIR)/gds: scripts/gds_finish.py FORCE
+	$(stamp_content)
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb $(FILL_LYT) $(STAMP_DIR)/gds
 	$(ORFS) $(ORFS_KEEP_NETLIST) KLAYOUT_TECH_FILE=$(FILL_LYT) do-gds
 	klayout -zz -rd gds_file=$@ -r scripts/gds_finish.py
 
 final: $(LAYOUT_RESULTS)/6_final.gds
 
-handoff: final
+$(HANDOFF_NETLIST): $(LAYOUT_RESULTS)/6_final.gds
 	cp $(LAYOUT_RESULTS)/6_final.def $(HANDOFF_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_GDS)
-	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_NETLIST)
 	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_SPEF)
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(HANDOFF_SDC)
+	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_NETLIST)
+
+handoff: $(HANDOFF_NETLIST)
 
 # insertion delay and skew of the routed tree at the slow corner
 clock-report: handoff

@@ -13,6 +13,14 @@ SYNTH_NETLIST := $(SYNTH_DIR)/cathode_readout.v
 
 FORCE:
 
+# A stamp is rewritten only when the content of its inputs changes, so that a
+# fresh checkout of unchanged files reuses the stages that build/ holds.
+STAMP_DIR = $(CURDIR)/build/stamps
+stamp_content = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) > $@
+
+$(STAMP_DIR)/synth: tools/synth.tcl constraints/func.sdc $(RTL_FILES) FORCE
+	$(stamp_content)
+
 synth: $(SYNTH_NETLIST)
 
 # rewritten only when the parameter changes, so that a new value rebuilds the netlist
@@ -21,7 +29,7 @@ $(SYNTH_DIR)/parameters: FORCE
 	@echo "HISTORY_DEPTH=$(HISTORY_DEPTH) SYNTH_UNIT_NAMES=$(SYNTH_UNIT_NAMES)" | cmp -s - $@ \
 	  || echo "HISTORY_DEPTH=$(HISTORY_DEPTH) SYNTH_UNIT_NAMES=$(SYNTH_UNIT_NAMES)" > $@
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(SYNTH_DIR)/parameters
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth $(SYNTH_DIR)/parameters
 	gatesyn tools/synth.tcl $(HISTORY_DEPTH) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/size.rpt

@@ -45,25 +45,43 @@ $(LAYOUT_BUILD)/views/$(SRAM_MASTER).lef: $(SRAM_VIEWS)/lef/$(SRAM_MASTER).lef
 layout-views: $(LAYOUT_BUILD)/views/$(SRAM_MASTER).lib $(LAYOUT_BUILD)/views/$(SRAM_MASTER).lef
 
 # outline from the netlist
-$(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk: $(LAYOUT_NETLIST) flow/floorplan.tcl | layout-views
+$(STAMP_DIR)/outline_$(LAYOUT_VARIANT): $(LAYOUT_NETLIST) flow/floorplan.tcl FORCE
+	$(stamp_content)
+
+$(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk: $(STAMP_DIR)/outline_$(LAYOUT_VARIANT) | layout-views
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan.tcl RUN_LOG_NAME_STEM=outline OUTLINE_FILE=$@
 
 outline: $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk
 
-$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) | layout-views
+$(STAMP_DIR)/netlist_$(LAYOUT_VARIANT): $(LAYOUT_NETLIST) $(LAYOUT_SDC) FORCE
+	$(stamp_content)
+
+$(LAYOUT_RESULTS)/1_synth.odb: $(STAMP_DIR)/netlist_$(LAYOUT_VARIANT) | layout-views
 	rm -f $(LAYOUT_RESULTS)/1_*
 	$(ORFS) synth
 
 floorplan: outline $(LAYOUT_RESULTS)/1_synth.odb
 	$(ORFS) $(ORFS_KEEP_NETLIST) floorplan
 
-place: floorplan
+# floorplan and placement are redone together when a script of theirs changes
+PLACE_SCRIPTS = flow/config.mk $(filter-out flow/backend.mk flow/clock_tree.tcl flow/clock_balance.tcl \
+  flow/post_cts.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/post_route.tcl, $(sort $(wildcard flow/*.tcl)))
+
+$(STAMP_DIR)/place_$(LAYOUT_VARIANT): $(PLACE_SCRIPTS) FORCE
+	$(stamp_content)
+
+$(LAYOUT_RESULTS)/3_place.odb: $(STAMP_DIR)/place_$(LAYOUT_VARIANT) $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk \
+  $(LAYOUT_RESULTS)/1_synth.odb
+	rm -f $(LAYOUT_RESULTS)/2_* $(LAYOUT_RESULTS)/3_*
+	$(ORFS) $(ORFS_KEEP_NETLIST) floorplan
 	$(ORFS) $(ORFS_KEEP_NETLIST) place
 	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb DEF_FILE=$(LAYOUT_RESULTS)/3_place.def \
 	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
 	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb VERILOG_FILE=$(LAYOUT_RESULTS)/3_place.v \
 	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_place_netlist
 	$(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+place: $(LAYOUT_RESULTS)/3_place.odb
 
 place-report:
 	$(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
