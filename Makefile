@@ -10,7 +10,7 @@ include tools/layout.mk
 include tools/backend.mk
 include tools/sim.mk
 
-.PHONY: all lint bench mutants model early check equivalence-placed layout-image ci signoff
+.PHONY: all lint bench mutants model early check equivalence-placed layout-image ci signoff utilization-final
 
 all: place
 
@@ -21,9 +21,9 @@ lint:
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 	  $(RTL_FILES)
 
-# sign-off's own runs of the testbench and of the mutants
+# sign-off's own runs of the testbench, its coverage and the mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -52,6 +52,19 @@ layout-image:
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-# the whole sign-off of outline A on the hand-off views, and the clock report
-signoff: handoff clock-report
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off of outline A on the hand-off views, and the project's own
+# checks: clock insertion and skew, the scan shift, the four-state reset run,
+# and utilization at the start (as placed) and at the end. Every step runs,
+# and the target fails if any of them did.
+SIGNOFF_FLAGS ?=
+
+signoff: handoff
+	@failed=""; \
+	for target in clock-report scan-shift reset-states place-check utilization-final; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	echo "make signoff failed:$${failed:- nothing}"; [ -z "$$failed" ]
+
+utilization-final: handoff
+	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(HANDOFF_DEF)
