@@ -1335,7 +1335,17 @@ module cathode_readout_tb;
         order[i] = others[(i + pass % 4) % 4];
       wrapped_triple_pass(40 + pass % 3, pass, order);
     end
+    // the same at low, middle and high places of the storage, groups in descending order
+    for (int pass = 0; pass < 3; pass++) begin
+      int h = 2 * pass;
+      int order [4];
+      foreach (order[i])
+        order[i] = (h + GROUPS - 1 - i) % GROUPS;
+      wrapped_triple_pass(3 + 30 * pass, h, order);
+    end
+    tail_hit_sweep();
     window_edge_rounds();
+    late_hit_chain();
     final_checks();
   endtask
 
@@ -1497,7 +1507,7 @@ module cathode_readout_tb;
     far = 12'(rand32());
     if (tail < start + 4 * SLOTS + 1) begin
       // move the tail up with entries that expire first
-      for (int i = 0; i < (70 - tail + places) % places; i++)
+      for (int i = 0; i < (max2(70, start + 4 * SLOTS + 1) - tail + places) % places; i++)
         send_keyed(h, far);
       wait_directed_done();
       while (!model.history_empty(cycle))
@@ -1518,6 +1528,92 @@ module cathode_readout_tb;
       accept_directed.push_back(bx[i] + 12'd11);
     end
     wait_directed_done();
+  endtask
+
+  // the oldest hit is the tail entry, with the tail at every even place of the storage in turn. the
+  // first round starts at place 0, the short timeout empties the history between rounds, and each
+  // round writes two entries of one group, so the tail moves on by two places.
+  task automatic tail_hit_sweep();
+    int places = HISTORY_DEPTH + 1;
+    int old_timeout = int'(model.history_timeout);
+    drain();
+    while (!model.history_empty(cycle))
+      @(posedge clk);
+    set_config(ADDR_TIMEOUT, 16);
+    for (int i = 0; i < (places - model.history_writes % places) % places; i++)
+      send_keyed(0, 12'(rand32()));
+    wait_directed_done();
+    for (int round = 0; round < (places + 1) / 2; round++) begin
+      int g = round % GROUPS;
+      bit [11:0] bx = 12'(rand32());
+      int limit = 8000;
+      while (limit > 0 && !(model.history_empty(cycle) && model.free_slots_sure(g, cycle) >= 2
+                            && !model.lane_unsafe(g, cycle) && !model.lane_recovering_sure(g, cycle + 3))) begin
+        @(posedge clk);
+        limit--;
+      end
+      if (model.history_writes % places != (2 * round) % places)
+        mismatch($sformatf("bench: tail at place %0d, not %0d", model.history_writes % places, (2 * round) % places));
+      send_keyed(g, bx);
+      send_keyed(g, bx + 12'd1);
+      wait_directed_done();
+      accept_directed.push_back(bx);
+      wait_directed_done();
+    end
+    drain();
+    while (!model.history_empty(cycle))
+      @(posedge clk);
+    set_config(ADDR_TIMEOUT, old_timeout);
+  endtask
+
+  // entries refused by a recovering lane, one every seven cycles over two rounds of the storage, each
+  // hit by an accept in its last live cycle while the entry before it has just left. a pause of 45
+  // cycles puts the second round 128 cycles out of step with the first modulo 256, so every place is
+  // written in both halves of a 256-cycle period.
+  task automatic late_hit_chain();
+    int places = HISTORY_DEPTH + 1;
+    int g = urange(0, 4);
+    int timeout = int'(model.history_timeout);
+    int limit = 4000;
+    bit [11:0] bx = 12'(rand32());
+    entry_c chain [$];
+    drain();
+    while (limit > 0 && !(model.history_empty(cycle) && fe_idle(g) && model.lane_idle(g, cycle)
+                          && model.free_slots_sure(g, cycle) == SLOTS)) begin
+      @(posedge clk);
+      limit--;
+    end
+    fe_queue[g].plan(FE_SILENT, 0);
+    send_keyed(g, bx - 12'd1000);
+    wait_directed_done();
+    limit = 1000;
+    while (limit > 0 && !model.lane_recovering_sure(g, cycle + 2)) begin
+      @(posedge clk);
+      limit--;
+    end
+    if (limit == 0)
+      mismatch($sformatf("late hits: lane %0d never recovered from a silent front end", g));
+    for (int i = 0; i <= 2 * places; i++) begin
+      int gap = (i == places) ? 7 + 45 : 7;
+      send_keyed(g, bx + 12'(16 * i));
+      @(posedge clk);
+      while (cand_directed.size() > 0)
+        @(posedge clk);
+      chain.push_back(model.entries[model.entries.size() - 1]);
+      timed_accept_edge.push_back(chain[i].cap + timeout);
+      timed_accept_bx.push_back(chain[i].bx);
+      repeat (gap - 1) @(posedge clk);
+    end
+    if ((chain[places + 1].cap - chain[1].cap) % 256 != 128)
+      mismatch($sformatf("bench: late hit rounds %0d cycles apart", chain[places + 1].cap - chain[1].cap));
+    while (timed_accept_edge.size() > 0)
+      @(posedge clk);
+    wait_directed_done();
+    drain();
+    foreach (chain[i])
+      if (chain[i].refused != 5'(1 << g))
+        mismatch($sformatf("late hits: candidate of edge %0d refused %05b, not group %0d", chain[i].cap,
+                           chain[i].refused, g));
   endtask
 
   // entries at both edges of wide windows and one bunch crossing beyond each edge
@@ -1648,7 +1744,56 @@ module cathode_readout_tb;
       wait_directed_done();
       wait_cycles(200);
     end
+    slverr_in_reset_rounds();
     final_checks();
+  endtask
+
+  // the core reset falls in the aclk cycle before the address handshake, or in the one that ends
+  // with it. the access is then taken by a core in reset and must be answered SLVERR with read data 0,
+  // and the interface must take the next access normally once the reset has ended.
+  task automatic slverr_in_reset_rounds();
+    bit [31:0] value;
+    traffic(0, 0);
+    for (int round = 0; round < 4; round++) begin
+      bit write = round % 2 == 0;
+      bit pending = round >= 2;
+      string access = "read";
+      int limit = 400;
+      int id;
+      if (write)
+        access = "write";
+      wait_cycles(urange(100, 300));
+      id = axi_submit(write, write ? ADDR_QUALITY : ADDR_ID, 32'd3, 4'hF, 0);
+      if (pending) begin
+        while (limit > 0 && (write ? s_axi_awready : s_axi_arready) !== 1'b1) begin
+          @(posedge aclk);
+          #(0.1 * period_ns);
+          limit--;
+        end
+      end else begin
+        while (limit > 0 && ops[id].offered_edge == NEVER) begin
+          #(0.1 * period_ns);
+          limit--;
+        end
+      end
+      if (limit == 0)
+        mismatch($sformatf("%s never offered before the core reset", access));
+      core_reset_assert();
+      wait_op(id);
+      if (ops[id].hs_edge <= core_reset_at)
+        mismatch($sformatf("bench: %s taken at edge %0d, before the core reset at %0d", access, ops[id].hs_edge,
+                           core_reset_at));
+      if (ops[id].resp != 2'd2 || ops[id].rdata != 32'd0)
+        mismatch($sformatf("%s taken at edge %0d after the core reset at %0d answered %0d data %08x, expected SLVERR and 0",
+                           access, ops[id].hs_edge, core_reset_at, ops[id].resp, ops[id].rdata));
+      repeat (RST_MIN_CYCLES) @(posedge clk);
+      #(edge_clear_offset());
+      core_reset_release();
+      reg_read(ADDR_QUALITY, value);
+      reg_write(ADDR_QUALITY, 32'd4);
+      reg_read(ADDR_QUALITY, value);
+      reg_read(ADDR_ID, value);
+    end
   endtask
 
   // reset of the register interface alone in each cycle of an access
