@@ -624,9 +624,12 @@ or with the other.
      - 4 ``aclk`` cycles
      - clears the synchronizer and the handshake
 
-While the core is in reset, ``ser_valid`` and ``feN_req`` are low, stream
-words, candidates and accepts are ignored, and ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low. The first edge at which the
+While the core is in reset, ``ser_valid`` and ``feN_req`` are low, and stream
+words, candidates and accepts are ignored. The AXI front samples ``rst_n``
+with one ``aclk`` register, so ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are raised at no ``aclk`` edge after the first at which
+``rst_n`` is sampled low. An access whose handshake completes at the next
+edge, or that is pending, is answered with ``SLVERR`` (read data 0). The first edge at which the
 core takes an input again is the fourth rising edge of ``clk`` at which
 ``rst_n`` is sampled high. While ``aresetn`` is low every AXI output is low;
 the AXI front takes an access again from the third ``aclk`` edge at which

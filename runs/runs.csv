@@ -29,3 +29,5 @@ backend_a_6,final,0.510,0.000,,0,0,3606036,backend_a.rst
 place_a_11,placed,-0.835,-19.640,,,,3603597,placement_a.rst
 backend_a_7,global route,0.730,0.000,,0,,,backend_a.rst
 backend_a_7,final,0.700,0.000,,0,0,3603597,backend_a.rst
+signoff_a_1,sign-off,0.726,0.000,0.111,0,0,3603597,signoff_a.rst
+signoff_a_2,sign-off,0.726,0.000,0.111,0,0,3603597,signoff_a.rst
