@@ -10,7 +10,7 @@ include tools/layout.mk
 include tools/backend.mk
 include tools/sim.mk
 
-.PHONY: all lint bench mutants model early check equivalence-placed layout-image ci signoff utilization-final
+.PHONY: all lint bench mutants model early check equivalence-placed layout-image ci signoff utilization-final layout-image-final
 
 all: place
 
@@ -49,6 +49,12 @@ ci: bench mutants equivalence-placed early check
 # picture of the placed design, cells coloured by unit
 layout-image:
 	python3 scripts/layout_picture.py $(LAYOUT_DEF) runs/placed_$(LAYOUT_VARIANT).png 600 \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# picture of the final layout, written by the same script
+layout-image-final: handoff
+	python3 scripts/layout_picture.py $(HANDOFF_DEF) runs/final_$(LAYOUT_VARIANT).png 600 \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 

@@ -31,3 +31,4 @@ backend_a_7,global route,0.730,0.000,,0,,,backend_a.rst
 backend_a_7,final,0.700,0.000,,0,0,3603597,backend_a.rst
 signoff_a_1,sign-off,0.726,0.000,0.111,0,0,3603597,signoff_a.rst
 signoff_a_2,sign-off,0.726,0.000,0.111,0,0,3603597,signoff_a.rst
+signoff_a_3,sign-off,0.726,0.000,0.111,0,0,3603597,signoff_a.rst
