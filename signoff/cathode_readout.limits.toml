@@ -81,3 +81,7 @@ min = 100
 [[goal]]
 figure = "bench_accept_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 8268000
