@@ -10,7 +10,8 @@ include tools/layout.mk
 include tools/backend.mk
 include tools/sim.mk
 
-.PHONY: all lint bench mutants model early check equivalence-placed layout-image ci signoff utilization-final layout-image-final
+.PHONY: all lint bench mutants model early check equivalence-placed layout-image ci signoff utilization-final layout-image-final \
+  pin-compare
 
 all: place
 
@@ -74,3 +75,14 @@ signoff: handoff
 
 utilization-final: handoff
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(HANDOFF_DEF)
+
+# Ports of outline B against A from their final DEFs. PIN_COMPARE_STRIP (um),
+# when set, also holds B's die to A's less a strip of exactly that width.
+PIN_COMPARE_A ?= build/handoff/a/cathode_readout.def
+PIN_COMPARE_B ?= build/handoff/b/cathode_readout.def
+PIN_COMPARE_TABLE ?= runs/pins_ab.rst
+PIN_COMPARE_STRIP ?=
+
+pin-compare:
+	python3 scripts/compare_pins.py $(PIN_COMPARE_A) $(PIN_COMPARE_B) $(PIN_COMPARE_TABLE) \
+	  $(if $(PIN_COMPARE_STRIP),--east-strip $(PIN_COMPARE_STRIP))
