@@ -9,6 +9,7 @@ include tools/flow.mk
 include tools/layout.mk
 include tools/backend.mk
 include tools/sim.mk
+include tools/views.mk
 
 .PHONY: all lint bench mutants model early check equivalence-placed layout-image ci signoff utilization-final layout-image-final
 
