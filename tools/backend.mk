@@ -2,12 +2,10 @@
 # hand-off views, with the scripts and settings of flow/ run by the stock
 # flow on laypnr. Included by the top Makefile after tools/layout.mk.
 
-BACKEND_FILES = $(LAYOUT_BUILD)/results
-HANDOFF_DEF = $(BACKEND_FILES)/final.def
-HANDOFF_GDS = $(BACKEND_FILES)/final.gds
-HANDOFF_NETLIST = $(BACKEND_FILES)/final.v
-HANDOFF_SPEF = $(BACKEND_FILES)/final.spef
-HANDOFF_SDC = $(BACKEND_FILES)/final.sdc
+HANDOFF_DIR = $(CURDIR)/build/handoff/$(LAYOUT_VARIANT)
+HANDOFF_DEF = $(HANDOFF_DIR)/cathode_readout.def
+HANDOFF_GDS = $(HANDOFF_DIR)/cathode_readout.gds
+HANDOFF_NETLIST = $(HANDOFF_DIR)/cathode_readout.v
 
 # Run-time copies of two platform files. The KLayout technology gains a layer
 # for each metal's fill (datatype 28), which it otherwise streams to no layer,
@@ -37,8 +35,11 @@ $(STAMP_DIR)/cts_$(LAYOUT_VARIANT): flow/backend.mk flow/clock_tree.tcl flow/clo
   flow/scan_enable_repair.tcl FORCE
 	$(stamp_content)
 
+# outline B keeps A's tree (tools/layout.mk)
+ifeq ($(LAYOUT_OUTLINE),a)
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(STAMP_DIR)/cts_$(LAYOUT_VARIANT)
 	$(BACKEND_CTS) $(ORFS_KEEP_NETLIST) do-4_1_cts do-4_cts
+endif
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 
@@ -73,15 +74,14 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb $(FILL_LYT) $(STAMP
 final: $(LAYOUT_RESULTS)/6_final.gds
 
 $(HANDOFF_NETLIST): $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.def $(HANDOFF_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_GDS)
-	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_SPEF)
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(HANDOFF_SDC)
 	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_NETLIST)
 
 handoff: $(HANDOFF_NETLIST)
 
 # insertion delay and skew of the routed tree at the slow corner
 clock-report: handoff
-	CLOCK_REPORT_DESIGN=$(HANDOFF_DEF) CLOCK_REPORT_SPEF=$(HANDOFF_SPEF) \
+	CLOCK_REPORT_DESIGN=$(HANDOFF_DEF) CLOCK_REPORT_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report

@@ -4,17 +4,12 @@
 LAYOUT_VARIANT ?= a
 LAYOUT_BUILD = $(CURDIR)/build/flow
 LAYOUT_NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
-
-# the flow names the netlist by its full path, synthesis by the relative one
-$(CURDIR)/$(SYNTH_NETLIST): $(SYNTH_NETLIST) ;
-
-# UNIT_BANDS = 1 has synthesis name every cell after its unit, and global
-# placement hold each unit to its band (flow/unit_bands.tcl)
-UNIT_BANDS ?= 1
-export UNIT_BANDS
-ifeq ($(UNIT_BANDS),1)
-export SYNTH_UNIT_NAMES = 1
+# variants named b* are outline B; trials of it take their own names
+LAYOUT_OUTLINE = $(if $(filter b%,$(LAYOUT_VARIANT)),b,a)
+ifeq ($(LAYOUT_OUTLINE),b)
+export ROUTER_SETTINGS ?= $(CURDIR)/tools/router_b.tcl
 endif
+
 LAYOUT_SDC ?= $(CURDIR)/constraints/func.sdc
 LAYOUT_THREADS = 8
 LAYOUT_RESULTS = $(LAYOUT_BUILD)/results/sky130hd/cathode_readout/$(LAYOUT_VARIANT)
@@ -31,7 +26,7 @@ ORFS_KEEP_NETLIST = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yo
 SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-.PHONY: layout-views outline floorplan place place-report place-check utilization
+.PHONY: layout-views outline floorplan place place-report place-check utilization area-breakdown
 
 # run-time copies of the SRAM views
 $(LAYOUT_BUILD)/views/$(SRAM_MASTER).lib: $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
@@ -45,14 +40,50 @@ $(LAYOUT_BUILD)/views/$(SRAM_MASTER).lef: $(SRAM_VIEWS)/lef/$(SRAM_MASTER).lef
 layout-views: $(LAYOUT_BUILD)/views/$(SRAM_MASTER).lib $(LAYOUT_BUILD)/views/$(SRAM_MASTER).lef
 
 # outline from the netlist
+ifeq ($(LAYOUT_OUTLINE),a)
 $(STAMP_DIR)/outline_$(LAYOUT_VARIANT): $(LAYOUT_NETLIST) flow/floorplan.tcl FORCE
 	$(stamp_content)
 
 $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk: $(STAMP_DIR)/outline_$(LAYOUT_VARIANT) | layout-views
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan.tcl RUN_LOG_NAME_STEM=outline OUTLINE_FILE=$@
+endif
 
-outline: $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk
+# Outline B starts from A's routed database (flow/outline_b.tcl), so A's
+# hand-off is built first. Its outline is A's less the east strip.
+A_RESULTS = $(LAYOUT_BUILD)/results/sky130hd/cathode_readout/a
+A_HANDOFF = $(CURDIR)/build/handoff/a/cathode_readout.v
 
+$(A_HANDOFF):
+	$(MAKE) --no-print-directory LAYOUT_VARIANT=a handoff
+
+ifeq ($(LAYOUT_OUTLINE),b)
+$(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk: $(A_HANDOFF)
+	awk '/^export DIE_AREA/ { die = $$0 } /^export CORE_AREA/ { core = $$0 } /^export EAST_STRIP/ { strip = $$4 } \
+	  END { split(die, d, " "); split(core, c, " "); \
+	    printf "export DIE_AREA = %s %s %.3f %s\n", d[4], d[5], d[6] - strip, d[7]; \
+	    printf "export CORE_AREA = %s %s %.3f %s\n", c[4], c[5], c[6] - strip, c[7]; \
+	    printf "export EAST_STRIP = 0.000\nexport STRIP_OF_A = %.3f\n", strip }' $(LAYOUT_BUILD)/outline_a.mk > $@
+	cat $@
+
+$(STAMP_DIR)/outline_b_$(LAYOUT_VARIANT): flow/outline_b.tcl $(ROUTER_SETTINGS) flow/config.mk flow/pins.tcl \
+  flow/plan.tcl flow/pdn.tcl flow/tapcell.tcl FORCE
+	$(stamp_content)
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(A_HANDOFF) $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk $(STAMP_DIR)/outline_b_$(LAYOUT_VARIANT) \
+  | layout-views
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(A_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/a_route.odb
+	cp $(A_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/a_route.sdc
+	$(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/flow/outline_b.tcl RUN_LOG_NAME_STEM=3_outline_b
+	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb DEF_FILE=$(LAYOUT_RESULTS)/3_place.def \
+	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
+	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb VERILOG_FILE=$(LAYOUT_RESULTS)/3_place.v \
+	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_place_netlist
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/4_cts.odb ;
+
+place: $(LAYOUT_RESULTS)/4_cts.odb
+else
 $(STAMP_DIR)/netlist_$(LAYOUT_VARIANT): $(LAYOUT_NETLIST) $(LAYOUT_SDC) FORCE
 	$(stamp_content)
 
@@ -82,6 +113,7 @@ $(LAYOUT_RESULTS)/3_place.odb: $(STAMP_DIR)/place_$(LAYOUT_VARIANT) $(LAYOUT_BUI
 	$(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
 place: $(LAYOUT_RESULTS)/3_place.odb
+endif
 
 place-report:
 	$(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
@@ -97,3 +129,18 @@ place-check:
 utilization:
 	LAYOUT_DEF=$(LAYOUT_DEF) $(ORFS) $(ORFS_KEEP_NETLIST) run OPENROAD_EXE=openroad \
 	  RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl RUN_LOG_NAME_STEM=utilization
+
+# cell area that each stage added, by the names of the cells
+AREA_STAGES_a = 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_1_cts 5_1_grt 5_2_route 6_final
+AREA_STAGES_b = a_route 3_place 4_cts 5_1_grt 5_2_route 6_final
+AREA_DIR = build/area/$(LAYOUT_VARIANT)
+
+area-breakdown:
+	mkdir -p $(AREA_DIR)
+	for stage in $(AREA_STAGES_$(LAYOUT_OUTLINE)); do \
+	  DUMP_DB=$(LAYOUT_RESULTS)/$$stage.odb DUMP_OUT=$(AREA_DIR)/$$stage.txt \
+	    laypnr -exit -no_splash -threads 1 scripts/dump_cells.tcl > $(AREA_DIR)/$$stage.log 2>&1 \
+	    || { tail -5 $(AREA_DIR)/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/area_breakdown.py $(foreach stage,$(AREA_STAGES_$(LAYOUT_OUTLINE)),$(stage)=$(AREA_DIR)/$(stage).txt) \
+	  | tee $(AREA_DIR)/breakdown.txt

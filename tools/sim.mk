@@ -33,7 +33,7 @@ sim-all: $(SIM_DIR)/files.f
 # race the data.
 FINAL_NETLIST = $(HANDOFF_NETLIST)
 SCAN_CHAINS ?= 8
-SCAN_DIR := build/scan
+SCAN_DIR = build/scan/$(LAYOUT_VARIANT)
 
 .PHONY: scan-shift reset-states
 
@@ -51,7 +51,7 @@ scan-shift: $(SCAN_DIR)/chains.args tb/scan_flush_tb.sv
 
 # four-state run from power-up: no control output may be unknown after reset,
 # on the RTL and on the final netlist
-RESET_DIR := build/reset_states
+RESET_DIR = build/reset_states/$(LAYOUT_VARIANT)
 
 reset-states: tb/reset_states_tb.sv $(RTL_FILES) $(FINAL_NETLIST)
 	mkdir -p $(RESET_DIR)

@@ -12,8 +12,7 @@ VIEW_TOOL = laypnr -threads $(VIEW_THREADS) -no_init -exit
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cathode_readout_$(corner).spef)
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cathode_readout_$(corner).lib)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/cathode_readout_$(mode).sdc)
-VIEW_COPIES = $(addprefix $(VIEW_DIR)/cathode_readout.,gds def v)
-VIEW_FILES = $(VIEW_COPIES) $(VIEW_DIR)/cathode_readout.lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
+VIEW_FILES = $(HANDOFF_NETLIST) $(VIEW_DIR)/cathode_readout.lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
 export VIEW_CORNERS
 export VIEW_VARIANT = $(LAYOUT_VARIANT)
@@ -29,13 +28,6 @@ view_run = mkdir -p $(VIEW_WORK) $(VIEW_DIR); env $(3) $(VIEW_TOOL) $(1) > $(VIE
 .PHONY: views handoff-sdc view-check view-timing-check
 
 views: $(VIEW_FILES)
-
-# GDS, DEF and netlist as signed off, where the hand-off files are this outline's
-$(VIEW_COPIES): $(VIEW_DIR)/cathode_readout.%: $(HANDOFF_NETLIST)
-	@cmp -s $(BACKEND_FILES)/final.$* $(LAYOUT_RESULTS)/6_final.$* || { echo "$(BACKEND_FILES)/final.$* is not \
-	  the final layout of outline $(LAYOUT_VARIANT): remove $(HANDOFF_NETLIST) and run make handoff"; exit 1; }
-	mkdir -p $(@D)
-	cp $(BACKEND_FILES)/final.$* $@
 
 $(VIEW_DIR)/cathode_readout.lef: $(HANDOFF_NETLIST) scripts/write_abstract.tcl
 	$(call view_run,scripts/write_abstract.tcl,abstract,VIEW_LEF=$@)
@@ -66,12 +58,12 @@ $(VIEW_DIR)/cathode_readout_%.lib: $(VIEW_DIR)/cathode_readout_func.sdc $(VIEW_D
 # the abstract against the final DEF
 VIEW_CHECK_LEF ?= $(VIEW_DIR)/cathode_readout.lef
 
-view-check: $(VIEW_DIR)/cathode_readout.lef $(VIEW_DIR)/cathode_readout.def
+view-check: $(VIEW_DIR)/cathode_readout.lef $(HANDOFF_DEF)
 	python3 scripts/check_abstract.py $(VIEW_CHECK_LEF) $(VIEW_DIR)/cathode_readout.def
 
 # Each timing view against flat timing of the final netlist and SPEF at its
 # corner; VIEW_CHECK_LIB names another view to check at every corner.
-view-timing-check: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_DIR)/cathode_readout.v $(VIEW_DIR)/cathode_readout_func.sdc
+view-timing-check: $(VIEW_LIBS) $(VIEW_SPEFS) $(HANDOFF_NETLIST) $(VIEW_DIR)/cathode_readout_func.sdc
 	@failed=""; for corner in $(VIEW_CORNERS); do \
 	  check=$(VIEW_WORK)/check_$$corner; rm -rf $$check; mkdir -p $$check; \
 	  view=$(or $(VIEW_CHECK_LIB),$(VIEW_DIR)/cathode_readout_$$corner.lib); \
