@@ -60,18 +60,29 @@ layout-image-final: handoff
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-# The whole sign-off of outline A on the hand-off views, and the project's own
-# checks: clock insertion and skew, the scan shift, the four-state reset run,
-# and utilization at the start (as placed) and at the end. Every step runs,
-# and the target fails if any of them did.
+# Both outlines from one checkout: each is built to its hand-off views, runs
+# the project's own checks (clock insertion and skew, the scan shift, the
+# four-state reset run, utilization at the start and at the end, the floorplan
+# check, the abstract and the timing views) and the whole sign-off command;
+# then B's pins are compared with A's. Every step runs, and the target fails
+# if any of them did.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIG_a = signoff/cathode_readout.toml
+SIGNOFF_CONFIG_b = signoff/cathode_readout_b.toml
+OWN_CHECKS = clock-report scan-shift reset-states place-check utilization-final views view-check view-timing-check
 
-signoff: handoff
+signoff:
 	@failed=""; \
-	for target in clock-report scan-shift reset-states place-check utilization-final; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	for outline in a b; do \
+	  if ! $(MAKE) --no-print-directory LAYOUT_VARIANT=$$outline handoff; then failed="$$failed handoff-$$outline"; continue; fi; \
+	  for target in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory LAYOUT_VARIANT=$$outline $$target || failed="$$failed $$target-$$outline"; \
+	  done; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory pin-compare PIN_COMPARE_STRIP=$$(awk '/STRIP_OF_A/ { print $$4 }' build/flow/outline_b.mk) \
+	  || failed="$$failed pin-compare"; \
+	signoff run $(SIGNOFF_CONFIG_a) $(SIGNOFF_FLAGS) || failed="$$failed signoff-a"; \
+	signoff run $(SIGNOFF_CONFIG_b) $(SIGNOFF_FLAGS) || failed="$$failed signoff-b"; \
 	echo "make signoff failed:$${failed:- nothing}"; [ -z "$$failed" ]
 
 utilization-final: handoff

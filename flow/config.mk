@@ -34,6 +34,7 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # east strip that outline B gives up) and read here.
 export START_UTILIZATION = 42
 export DIE_ASPECT = 2
+export OUTLINE = $(if $(filter b%,$(FLOW_VARIANT)),b,a)
 -include $(PROJECT_DIR)/build/flow/outline_$(FLOW_VARIANT).mk
 
 export SPINE_WIDTH = 100

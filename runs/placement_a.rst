@@ -145,7 +145,7 @@ the flat netlist of place_a_4. Placed freely (place_a_bands_2), the named
 netlist reached -0.442 ns against +0.423 ns for place_a_4, so the names alone,
 through the placer's order, move the placed slack by about 0.9 ns, and smaller
 differences between the runs below are within that spread. Equivalence with the RTL passes on the synthesized netlist and on the
-placed, stitched netlist of place_a_bands_5 (eqcheck, EQUIVALENT, exit 0).
+placed, stitched netlist of place_a_bands_5 (the equivalence checker reported the netlists equivalent, exit 0).
 
 Each band is an inclusive region, and every cell of its units joins the
 region's group for global placement alone (``flow/unit_bands.tcl``). The

@@ -20,9 +20,13 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set strip_edge [expr { [microns [$core xMax]] - $::env(EAST_STRIP) }]
 
-# outline
+# outline: A at its aspect, B as A without the east strip
+set outline_die [lrange $::env(DIE_AREA) 2 3]
+if { abs([microns [$die dx]] - [lindex $outline_die 0]) > 0.001 || abs([microns [$die dy]] - [lindex $outline_die 1]) > 0.001 } {
+  miss [format "die is %.3f x %.3f um, not %s x %s" [microns [$die dx]] [microns [$die dy]] {*}$outline_die]
+}
 set aspect [expr { double([$die dy]) / [$die dx] }]
-if { abs($aspect - $::env(DIE_ASPECT)) > 0.001 } {
+if { $::env(OUTLINE) == "a" && abs($aspect - $::env(DIE_ASPECT)) > 0.001 } {
   miss [format "die is %.4f times as high as wide, not %s" $aspect $::env(DIE_ASPECT)]
 }
 
@@ -38,7 +42,7 @@ foreach inst [$block getInsts] {
 }
 set start [expr { $placed - 100.0 * $flow_cells / [dict get $figures core] }]
 puts [format "utilization %.2f%% as placed, %.2f%% without the cells that the flow added" $placed $start]
-if { abs($start - $::env(START_UTILIZATION)) > 0.5 } {
+if { $::env(OUTLINE) == "a" && abs($start - $::env(START_UTILIZATION)) > 0.5 } {
   miss [format "start utilization %.2f%% is not %s%%" $start $::env(START_UTILIZATION)]
 }
 if { $placed > $::env(UTILIZATION_LIMIT) } {

@@ -4,8 +4,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/synth/cathode_readout.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+def = "build/handoff/a/cathode_readout.def"
+gds = "build/handoff/a/cathode_readout.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
