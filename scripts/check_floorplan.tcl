@@ -180,7 +180,7 @@ proc load_of { net } {
 }
 
 # The next link of a chain is a scan data pin or the scan output, reached on
-# the net itself or through buffers that repair put in.
+# the net itself or through buffers and inverters that repair put in.
 proc next_link { net out depth } {
   if { $net == "NULL" || $depth > 16 } {
     return ""
@@ -195,8 +195,12 @@ proc next_link { net out depth } {
   }
   foreach iterm [load_of $net] {
     set inst [$iterm getInst]
-    if { [[$iterm getMTerm] getName] == "A" && [$inst findITerm X] != "NULL" } {
-      set found [next_link [[$inst findITerm X] getNet] $out [expr { $depth + 1 }]]
+    set output [$inst findITerm X]
+    if { $output == "NULL" && [regexp {__(clk|buf)?inv_} [[$inst getMaster] getName]] } {
+      set output [$inst findITerm Y]
+    }
+    if { [[$iterm getMTerm] getName] == "A" && $output != "NULL" } {
+      set found [next_link [$output getNet] $out [expr { $depth + 1 }]]
       if { $found != "" } {
         return $found
       }
