@@ -1,11 +1,25 @@
-# Reads CLOCK_REPORT_DESIGN (.odb, or .def with the LEFs) with the slow
-# libraries, and CLOCK_REPORT_SPEF where given, else estimates the wires.
+# Reads CLOCK_REPORT_DESIGN (.odb, or .def with the LEFs) with the libraries
+# of CLOCK_REPORT_CORNER (slow by default, or fast), and CLOCK_REPORT_SPEF
+# where given, else estimates the wires.
 set insertion_limit 3.5
 set skew_limit 0.6
 
+set corner slow
+if { [info exists ::env(CLOCK_REPORT_CORNER)] && $::env(CLOCK_REPORT_CORNER) != "" } {
+  set corner $::env(CLOCK_REPORT_CORNER)
+}
+switch -- $corner {
+  slow { set libs $::env(SLOW_LIB_FILES) }
+  fast { set libs $::env(FAST_LIB_FILES) }
+  default {
+    puts "FAIL: corner $corner is neither slow nor fast"
+    exit 1
+  }
+}
+
 set platform $::env(PLATFORM_DIR)
 set design $::env(CLOCK_REPORT_DESIGN)
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib $libs {
   read_liberty $lib
 }
 if { [file extension $design] == ".def" } {
@@ -51,6 +65,7 @@ proc report_group { name pins } {
 }
 
 set failed {}
+puts "corner $corner"
 puts [format "%-22s %6s %8s %8s %8s %8s" group pins min max mean skew]
 foreach clock {clk aclk} {
   set sinks [all_registers -clock $clock -clock_pins]
@@ -139,5 +154,5 @@ foreach fault $failed {
 if { [llength $failed] > 0 } {
   exit 1
 }
-puts "clock tree within $insertion_limit ns insertion and $skew_limit ns skew"
+puts "clock tree within $insertion_limit ns insertion and $skew_limit ns skew at the $corner corner"
 exit 0
