@@ -81,7 +81,14 @@ $(HANDOFF_NETLIST): $(LAYOUT_RESULTS)/6_final.gds
 
 handoff: $(HANDOFF_NETLIST)
 
-# insertion delay and skew of the routed tree at the slow corner
+# Insertion delay and skew of the routed tree, at the slow corner on the
+# flow's own extraction unless CLOCK_REPORT_CORNER (slow or fast) and
+# CLOCK_REPORT_SPEF name another corner and extraction.
+CLOCK_REPORT_CORNER ?= slow
+CLOCK_REPORT_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
+
 clock-report: handoff
-	CLOCK_REPORT_DESIGN=$(HANDOFF_DEF) CLOCK_REPORT_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
-	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+	CLOCK_REPORT_CORNER=$(CLOCK_REPORT_CORNER) CLOCK_REPORT_DESIGN=$(HANDOFF_DEF) \
+	  CLOCK_REPORT_SPEF=$(abspath $(CLOCK_REPORT_SPEF)) \
+	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report_$(CLOCK_REPORT_CORNER)
