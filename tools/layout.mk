@@ -53,10 +53,10 @@ endif
 A_RESULTS = $(LAYOUT_BUILD)/results/sky130hd/cathode_readout/a
 A_HANDOFF = $(CURDIR)/build/handoff/a/cathode_readout.v
 
+ifeq ($(LAYOUT_OUTLINE),b)
 $(A_HANDOFF):
 	$(MAKE) --no-print-directory LAYOUT_VARIANT=a handoff
 
-ifeq ($(LAYOUT_OUTLINE),b)
 $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk: $(A_HANDOFF)
 	awk '/^export DIE_AREA/ { die = $$0 } /^export CORE_AREA/ { core = $$0 } /^export EAST_STRIP/ { strip = $$4 } \
 	  END { split(die, d, " "); split(core, c, " "); \
