@@ -11,7 +11,7 @@ include tools/backend.mk
 include tools/sim.mk
 include tools/views.mk
 
-.PHONY: all lint bench mutants model early check equivalence-placed layout-image ci signoff utilization-final layout-image-final \
+.PHONY: clock-reports all lint bench mutants model early check equivalence-placed layout-image ci signoff utilization-final layout-image-final \
   pin-compare
 
 all: place
@@ -69,7 +69,15 @@ layout-image-final: handoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG_a = signoff/cathode_readout.toml
 SIGNOFF_CONFIG_b = signoff/cathode_readout_b.toml
-OWN_CHECKS = clock-report scan-shift reset-states place-check utilization-final views view-check view-timing-check
+OWN_CHECKS = views view-check view-timing-check clock-reports scan-shift reset-states place-check utilization-final
+
+# insertion delay and skew at each corner, on the extraction that sign-off
+# makes (the kit's maximum RC at the slow corner, minimum at the fast one)
+clock-reports: views
+	@failed=""; for corner in slow fast; do \
+	  $(MAKE) --no-print-directory clock-report CLOCK_REPORT_CORNER=$$corner \
+	    CLOCK_REPORT_SPEF=$(CURDIR)/build/handoff/$(LAYOUT_VARIANT)/cathode_readout_$$corner.spef || failed="$$failed $$corner"; \
+	done; [ -z "$$failed" ]
 
 signoff:
 	@failed=""; \

@@ -18,6 +18,7 @@ export SKIP_ANTENNA_REPAIR = 1
 # detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/post_route.tcl
+export CLOCK_BALANCE_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # finish
 export USE_FILL = 1

@@ -119,3 +119,151 @@ proc balance_clock_branches { tolerance estimate } {
   }
   return $added
 }
+
+# The delay cells just ahead of a branch's pin (or of aclk's loads), from
+# the branch outwards.
+proc branch_delay_cells { ahead } {
+  set cells {}
+  if { $ahead == {} } {
+    set net [get_nets aclk]
+    while { 1 } {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if { [llength $loads] != 1 } {
+        break
+      }
+      set cell [get_cells -of_objects $loads]
+      if { ![string match clock_delay* [get_full_name $cell]] } {
+        break
+      }
+      set cells [linsert $cells 0 $cell]
+      set net [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+    }
+    return $cells
+  }
+  set pin $ahead
+  while { 1 } {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { $driver == {} } {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if { ![string match clock_delay* [get_full_name $cell]] } {
+      break
+    }
+    lappend cells $cell
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  return $cells
+}
+
+# Takes a branch's delay cells out and returns the net that now feeds it.
+proc remove_clock_delays { cells } {
+  set first [lindex $cells end]
+  set last [lindex $cells 0]
+  set feed [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $first]/A]]]
+  set out [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $last]/X]]]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  $feed setDoNotTouch 0
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" } {
+        $net setDoNotTouch 0
+      }
+    }
+  }
+  set inner {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    set net [[$inst findITerm X] getNet]
+    lappend inner $net
+    odb::dbInst_destroy $inst
+  }
+  set held {}
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if { [$inst isDoNotTouch] } {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+    $iterm disconnect
+  }
+  foreach net $inner {
+    odb::dbNet_destroy $net
+  }
+  foreach iterm $loads {
+    $iterm connect $feed
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  $feed setDoNotTouch 1
+  return $feed
+}
+
+# After routing the branches are evened out afresh at the slow corner: each
+# branch's own arrival is its mean less what its delay cells add, the
+# latest of these is the target, and a branch whose cells are more than the
+# tolerance away from what it needs gets its cells chosen anew from the
+# table. Returns the new cells and the nets that lost or gained loads.
+proc rebalance_clock_branches { tolerance } {
+  set branches [clock_branches]
+  set plans {}
+  foreach branch $branches {
+    lassign $branch name ahead sinks
+    set mean [mean_arrival $sinks]
+    set cells [branch_delay_cells $ahead]
+    set added 0.0
+    if { $cells != {} } {
+      set into [get_pins [get_full_name [lindex $cells end]]/A]
+      set out [get_pins [get_full_name [lindex $cells 0]]/X]
+      set added [expr { [get_property $out arrival_max_rise] - [get_property $into arrival_max_rise] }]
+    }
+    lappend plans [list $name $ahead $cells $added [expr { $mean - $added }]]
+  }
+  set latest [lindex [lsort -real -decreasing -index 4 $plans] 0]
+  set target [lindex $latest 4]
+  puts [format "clock balance: latest branch without delay cells %s at %.3f ns" [lindex $latest 0] $target]
+
+  set new_cells {}
+  set changed_nets {}
+  foreach plan $plans {
+    lassign $plan name ahead cells added natural
+    set needed [expr { $target - $natural }]
+    if { abs($needed - $added) < $tolerance } {
+      puts [format "clock balance: %-30s %7.3f ns own, %d delay cells kept" $name $natural [llength $cells]]
+      continue
+    }
+    if { $cells != {} } {
+      lappend changed_nets [remove_clock_delays $cells]
+    }
+    set missing $needed
+    set inserted 0
+    while { $missing >= $tolerance } {
+      set chosen ""
+      foreach { cell delay } $::clock_delay_cells {
+        if { $delay <= $missing + $tolerance / 2.0 } {
+          set chosen $cell
+          break
+        }
+      }
+      if { $chosen == "" } {
+        break
+      }
+      set delay_cell [insert_clock_delay $ahead $chosen]
+      lappend new_cells $delay_cell
+      set ahead [get_pins [get_full_name $delay_cell]/A]
+      set missing [expr { $missing - [dict get $::clock_delay_cells $chosen] }]
+      incr inserted
+    }
+    puts [format "clock balance: %-30s %7.3f ns own, %d delay cells for %.3f ns" $name $natural $inserted $needed]
+  }
+  return [list $new_cells $changed_nets]
+}

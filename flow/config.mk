@@ -35,6 +35,9 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 export START_UTILIZATION = 42
 export DIE_ASPECT = 2
 export OUTLINE = $(if $(filter b%,$(FLOW_VARIANT)),b,a)
+ifeq ($(OUTLINE),b)
+export ROUTE_SLEW_MARGIN = 10
+endif
 -include $(PROJECT_DIR)/build/flow/outline_$(FLOW_VARIANT).mk
 
 export SPINE_WIDTH = 100

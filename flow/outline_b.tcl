@@ -139,6 +139,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a port that a tree fed or drove keeps a buffer of its own
+proc port_buffer { bterm net } {
+  global block buffer_master port_buffers
+  set buffer [odb::dbInst_create $block $buffer_master "outline_b_port_buffer_$port_buffers"]
+  set output [odb::dbNet_create $block "outline_b_port_$port_buffers"]
+  [signal_pin $buffer 0] connect $net
+  [signal_pin $buffer 1] connect $output
+  $bterm connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+
+proc input_buffer { net } {
+  global block buffer_master port_buffers
+  set buffer [odb::dbInst_create $block $buffer_master "outline_b_port_buffer_$port_buffers"]
+  set output [odb::dbNet_create $block "outline_b_port_$port_buffers"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [signal_pin $buffer 0] connect $net
+  [signal_pin $buffer 1] connect $output
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+  return $output
+}
+
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set port_buffers 0
 set inverter_master [$db findMaster sky130_fd_sc_hd__inv_1]
 set removed 0
 set inverters 0
@@ -170,6 +203,11 @@ foreach net [dict values $roots] {
       }
     }
   }
+  # an input port that fed the tree keeps a buffer of its own
+  set feed $net
+  if { [llength [$net getBTerms]] > 0 && [lsearch -exact [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1] < 0 } {
+    set feed [input_buffer $net]
+  }
   set inner {}
   foreach inst $repeaters {
     set output [[signal_pin $inst 1] getNet]
@@ -186,15 +224,23 @@ foreach net [dict values $roots] {
     odb::dbNet_destroy $inner_net
   }
   foreach pin [dict get $loads 0] {
-    $pin connect $net
+    if { [$pin getTypeName] == "dbBTerm" } {
+      port_buffer $pin $feed
+    } else {
+      $pin connect $feed
+    }
   }
   if { [llength [dict get $loads 1]] > 0 } {
     set inverter [odb::dbInst_create $block $inverter_master "outline_b_inverter_$inverters"]
     set inverted [odb::dbNet_create $block "outline_b_inverted_$inverters"]
-    [signal_pin $inverter 0] connect $net
+    [signal_pin $inverter 0] connect $feed
     [signal_pin $inverter 1] connect $inverted
     foreach pin [dict get $loads 1] {
-      $pin connect $inverted
+      if { [$pin getTypeName] == "dbBTerm" } {
+        port_buffer $pin $inverted
+      } else {
+        $pin connect $inverted
+      }
     }
     set anchor [lindex [dict get $loads 1] 0]
     foreach iterm [$net getITerms] {
@@ -202,7 +248,7 @@ foreach net [dict values $roots] {
         set anchor $iterm
       }
     }
-    if { [$anchor getObjectType] == "dbITerm" } {
+    if { [$anchor getTypeName] == "dbITerm" } {
       $inverter setLocation {*}[[$anchor getInst] getLocation]
     } else {
       set box [$anchor getBBox]
@@ -213,7 +259,8 @@ foreach net [dict values $roots] {
   }
 }
 global_connect
-puts "outline b: $removed repeaters of [dict size $roots] trees removed, $inverters inverters kept for inverted loads"
+puts "outline b: $removed repeaters of [dict size $roots] trees removed, $inverters inverters kept for inverted loads,\
+  $port_buffers ports given a buffer"
 
 estimate_parasitics -placement
 report_stage "without A's repeaters"

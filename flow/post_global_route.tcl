@@ -8,6 +8,14 @@ global_route -end_incremental
 
 # The margin covers the macro inputs, whose gate areas are only estimates.
 repair_antennas -iterations 5 -ratio_margin 30
+if { [info exists ::env(ROUTE_SLEW_MARGIN)] } {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design_helper
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -1,11 +1,12 @@
 # The routed clock branches differ from their estimates by up to half a
-# nanosecond, so they are evened out once more on extracted wires, and the
-# delay cells are routed in as an ECO.
+# nanosecond, so they are evened out once more on wires extracted as
+# sign-off extracts the slow corner, and the delay cells are routed in as an
+# ECO.
 source $::env(LAYOUT_DIR)/clock_balance.tcl
 
 # extracted wires reach the timer of every corner only through a SPEF file
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(CLOCK_BALANCE_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_balance.spef
 read_spef $::env(RESULTS_DIR)/5_2_route_balance.spef
 
@@ -16,7 +17,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-set added [balance_clock_branches 0.1 0]
+lassign [rebalance_clock_branches 0.1] added changed
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
@@ -33,6 +34,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $changed {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -7,3 +7,9 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Outline B's nets stand nearer the slew limit, so the repair after global
+# routing keeps a margin for the antenna diodes and buffers that come later.
+if { [info exists ::env(ROUTE_SLEW_MARGIN)] } {
+  set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
+}
