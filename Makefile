@@ -10,7 +10,7 @@ include tools/layout.mk
 include tools/backend.mk
 include tools/sim.mk
 
-.PHONY: all lint bench mutants model early check equivalence-placed layout-image ci signoff utilization-final layout-image-final
+.PHONY: all lint bench mutants mutant-proofs model early check equivalence-placed layout-image ci signoff utilization-final layout-image-final
 
 all: place
 
@@ -27,6 +27,30 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+# Equivalence proofs of surviving mutants of the history against the RTL.
+# Every signal of one name in both copies must agree, except those listed
+# as unmatched, whose owned part is compared instead (owned_slot).
+FORMAL_DIR := build/formal
+MUTANT_PROOFS := tail-place entry-slot-reset
+TAIL_PLACE ?= 11
+PROOF_DEPTH ?= $(HISTORY_DEPTH)
+PROOF_SECONDS ?= 1800
+UNMATCHED_tail-place :=
+UNMATCHED_entry-slot-reset := history.entry_slot history.tail_slot history.after_slot
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+mutant-proof-%: rtl/crb_pkg.sv rtl/track_history.sv formal/mutate.py formal/history_views.sv formal/history_equivalence.ys
+	rm -rf $(FORMAL_DIR)/$* && mkdir -p $(FORMAL_DIR)/$*
+	python3 formal/mutate.py rtl/track_history.sv $(FORMAL_DIR)/$*/track_history_mutant.sv $* --place $(TAIL_PLACE)
+	: > $(FORMAL_DIR)/$*/blacklist.txt
+	for name in $(UNMATCHED_$*); do echo $$name >> $(FORMAL_DIR)/$*/blacklist.txt; done
+	cd $(FORMAL_DIR)/$* && timeout $(PROOF_SECONDS) yosys -q -l proof.log -p "read_slang --unroll-limit 100000 \
+	  -G HISTORY_DEPTH=$(PROOF_DEPTH) --top history_gold_view --top history_gate_view $(abspath rtl/crb_pkg.sv) \
+	  $(abspath rtl/track_history.sv) track_history_mutant.sv $(abspath formal/history_views.sv); \
+	  script $(abspath formal/history_equivalence.ys)" > /dev/null; \
+	  status=$$?; grep -E 'Found [0-9]+ .equiv cells|Unproven|ERROR' proof.log | tail -4; exit $$status
 
 # slot protocol models, outside CI
 model:
