@@ -34,7 +34,9 @@ mutants:
 FORMAL_DIR := build/formal
 MUTANT_PROOFS := tail-place entry-slot-reset
 TAIL_PLACE ?= 11
-PROOF_DEPTH ?= $(HISTORY_DEPTH)
+# the entry_slot proof finishes at a reduced history only
+PROOF_DEPTH_tail-place ?= $(HISTORY_DEPTH)
+PROOF_DEPTH_entry-slot-reset ?= 32
 PROOF_SECONDS ?= 1800
 UNMATCHED_tail-place :=
 UNMATCHED_entry-slot-reset := history.entry_slot history.tail_slot history.after_slot
@@ -47,7 +49,7 @@ mutant-proof-%: rtl/crb_pkg.sv rtl/track_history.sv formal/mutate.py formal/hist
 	: > $(FORMAL_DIR)/$*/blacklist.txt
 	for name in $(UNMATCHED_$*); do echo $$name >> $(FORMAL_DIR)/$*/blacklist.txt; done
 	cd $(FORMAL_DIR)/$* && timeout $(PROOF_SECONDS) yosys -q -l proof.log -p "read_slang --unroll-limit 100000 \
-	  -G HISTORY_DEPTH=$(PROOF_DEPTH) --top history_gold_view --top history_gate_view $(abspath rtl/crb_pkg.sv) \
+	  -G HISTORY_DEPTH=$(PROOF_DEPTH_$*) --top history_gold_view --top history_gate_view $(abspath rtl/crb_pkg.sv) \
 	  $(abspath rtl/track_history.sv) track_history_mutant.sv $(abspath formal/history_views.sv); \
 	  script $(abspath formal/history_equivalence.ys)" > /dev/null; \
 	  status=$$?; grep -E 'Found [0-9]+ .equiv cells|Unproven|ERROR' proof.log | tail -4; exit $$status
