@@ -3,8 +3,9 @@ Surviving mutants
 
 The sign-off mutant check left three survivors on the frozen RTL, two in the
 history (2 and 21, drawn over all modules) and one in a lane (109, drawn in
-control logic). The history's two are equivalent to the RTL and now have
-proofs. The lane's changes the SRAM contents and stays open in ``tb/pending``.
+control logic). Mutant 2 is proved equivalent to the RTL at the block's size, and mutant 21
+only at a history depth of 32. The lane's changes the SRAM contents. 21 and
+109 stay open in ``signoff/pending``, the project's one list of open items.
 
 Proofs
 ------
