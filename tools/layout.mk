@@ -4,6 +4,18 @@
 LAYOUT_VARIANT ?= a
 LAYOUT_BUILD = $(CURDIR)/build/flow
 LAYOUT_NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
+
+# the flow names the netlist by its full path, synthesis by the relative one
+$(CURDIR)/$(SYNTH_NETLIST): $(SYNTH_NETLIST) ;
+
+# UNIT_BANDS = 1 has synthesis name every cell after its unit, and global
+# placement hold each unit to its band (flow/unit_bands.tcl)
+UNIT_BANDS ?= 1
+export UNIT_BANDS
+ifeq ($(UNIT_BANDS),1)
+export SYNTH_UNIT_NAMES = 1
+endif
+
 # variants named b* are outline B; trials of it take their own names
 LAYOUT_OUTLINE = $(if $(filter b%,$(LAYOUT_VARIANT)),b,a)
 ifeq ($(LAYOUT_OUTLINE),b)
@@ -47,6 +59,8 @@ $(STAMP_DIR)/outline_$(LAYOUT_VARIANT): $(LAYOUT_NETLIST) flow/floorplan.tcl FOR
 $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk: $(STAMP_DIR)/outline_$(LAYOUT_VARIANT) | layout-views
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan.tcl RUN_LOG_NAME_STEM=outline OUTLINE_FILE=$@
 endif
+
+outline: $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk
 
 # Outline B starts from A's routed database (flow/outline_b.tcl), so A's
 # hand-off is built first. Its outline is A's less the east strip.
