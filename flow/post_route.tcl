@@ -52,3 +52,49 @@ if { [check_antennas] } {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_balance_drc.rpt -verbose 1
 }
+
+# Outline B: the router's antenna repair put repeaters on long nets after the
+# last repair of slew, and left their inputs over the limit, so slew is
+# repaired once more on extracted wires and the changes are routed as an ECO.
+if { [info exists ::env(ROUTE_SLEW_MARGIN)] } {
+  extract_parasitics -ext_model_file $::env(CLOCK_BALANCE_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_slew.spef
+  read_spef $::env(RESULTS_DIR)/5_2_route_slew.spef
+
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
+  repair_design_helper
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $places $name] && [dict get $places $name] == [$inst getLocation] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "slew repair: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_slew_drc.rpt -verbose 1
+  if { [check_antennas] } {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_slew_drc.rpt -verbose 1
+  }
+}
