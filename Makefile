@@ -90,11 +90,11 @@ layout-image-final: handoff
 # the project's own checks (clock insertion and skew, the scan shift, the
 # four-state reset run, utilization at the start and at the end, the floorplan
 # check, the abstract and the timing views) and the whole sign-off command;
-# then B's pins are compared with A's. Every step runs, and the target fails
-# if any of them did.
+# then B's pins are compared with A's. OUTLINES=b signs off B alone, which
+# still builds A first. Every step runs, and the target fails if any of them
+# did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIG_a = signoff/cathode_readout.toml
-SIGNOFF_CONFIG_b = signoff/cathode_readout_b.toml
+OUTLINES ?= a b
 OWN_CHECKS = views view-check view-timing-check clock-reports scan-shift reset-states place-check utilization-final
 
 # insertion delay and skew at each corner, on the extraction that sign-off
@@ -107,7 +107,7 @@ clock-reports: views
 
 signoff:
 	@failed=""; \
-	for outline in a b; do \
+	for outline in $(OUTLINES); do \
 	  if ! $(MAKE) --no-print-directory LAYOUT_VARIANT=$$outline handoff; then failed="$$failed handoff-$$outline"; continue; fi; \
 	  for target in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory LAYOUT_VARIANT=$$outline $$target || failed="$$failed $$target-$$outline"; \
@@ -115,8 +115,10 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory pin-compare PIN_COMPARE_STRIP=$$(awk '/STRIP_OF_A/ { print $$4 }' build/flow/outline_b.mk) \
 	  || failed="$$failed pin-compare"; \
-	signoff run $(SIGNOFF_CONFIG_a) $(SIGNOFF_FLAGS) || failed="$$failed signoff-a"; \
-	signoff run $(SIGNOFF_CONFIG_b) $(SIGNOFF_FLAGS) || failed="$$failed signoff-b"; \
+	for outline in $(OUTLINES); do \
+	  signoff run signoff/cathode_readout$$([ $$outline = a ] || echo _$$outline).toml $(SIGNOFF_FLAGS) \
+	    || failed="$$failed signoff-$$outline"; \
+	done; \
 	echo "make signoff failed:$${failed:- nothing}"; [ -z "$$failed" ]
 
 utilization-final: handoff
