@@ -122,7 +122,7 @@ routed database in B's outline:
      - 617,342
      - +0.192
      - 644,773
-     - 46.72%, with 10,000 taps missing
+     - 46.72%, with 9,625 taps missing and 25,615 router violations
    * - place_b_6
      - as place_b_3, synthesized sizes restored first
      - 624,012
@@ -137,10 +137,11 @@ routed database in B's outline:
      - 46.89%
    * - b
      - as place_b_7, ports keep buffers, 10% slew margin after global
-       routing, A's clock branches evened out at the slow corner
+       routing and after the router's antenna repair, A's clock branches
+       evened out at the slow corner
      - 619,055
      - +0.125
-     - 647,915
+     - 648,254
      - 46.92%
 
 Placing B anew (place_b_0) left the logic that A's repairs had rebuilt
@@ -155,7 +156,9 @@ the design wholesale for a miss of 0.066 ns and added 48,315 um2. Under
 ``set_opt_config -spend_slack 1`` (``tools/router_b.tcl``) the same repair
 closed that miss by resizing four cells (place_b_3). place_b_3 also lost
 rows under A's soft placement blockages, which the new floorplan cut, so
-taps were missing there; place_b_7 removes the blockages first. Restoring
+taps were missing there, and A's supply pins, left in place, stood where
+B's grid had no metal (25,615 router violations); place_b_7 removes the
+blockages and A's supply pins first. Restoring
 the synthesized sizes (place_b_6) only made repair buy them back at a
 higher price, and was dropped.
 
@@ -167,7 +170,7 @@ diodes and buffers added after it had pushed 20 pins over the 0.5 ns limit
 evened out at the slow corner (``runs/clock_ab.rst``). The repair after
 global routing adds 23,480 um2 in B (slew and load buffers on the real
 routes, 10,971 um2; sizes, 10,052 um2 net; antenna buffers), against
-15,516 um2 in A.
+15,516 um2 in A, and the slew repair after detailed routing 339 um2.
 
 .. list-table:: B against A at the end
    :header-rows: 1
@@ -177,11 +180,12 @@ routes, 10,971 um2; sizes, 10,052 um2 net; antenna buffers), against
      - B
    * - cells at the end (um2)
      - 673,622
-     - 647,915
+     - 648,254
    * - repeaters of slew, load and timing (um2)
      - 144,121
      - 94,029 (75,279 placed with 7,779 of inverters and port buffers,
-       10,971 after global routing)
+       10,971 after global routing), and the 81 buffers of the repair after
+       routing
    * - utilization at the end, taps counted
      - 44.28%
      - 46.92%
@@ -190,5 +194,5 @@ A's figures at the end are those of its layout at commit ``b7039ef``, whose
 cells are those of the signed-off layout less the clock delay cells that the
 new balance took out; its breakdown above is that of the signed-off layout.
 B's figures come from run b (``make LAYOUT_VARIANT=b handoff``, commit
-``b7039ef``). No target was eased: the constraints and the router's limits
+``68409b3``). No target was eased: the constraints and the router's limits
 are A's. A keeps its own placement and repair, since it meets 47%.

@@ -32,3 +32,12 @@ backend_a_7,final,0.700,0.000,,0,0,3603597,backend_a.rst
 signoff_a_1,sign-off,0.726,0.000,0.111,0,0,3603597,signoff_a.rst
 signoff_a_2,sign-off,0.726,0.000,0.111,0,0,3603597,signoff_a.rst
 signoff_a_3,sign-off,0.726,0.000,0.111,0,0,3603597,signoff_a.rst
+place_b_0,placed,-3.236,-606.269,0.020,,,3643877,area_ab.rst
+place_b_1,placed,0.214,0.000,-0.265,,,3574293,area_ab.rst
+place_b_3,final,0.410,0.000,,0,25615,3553503,area_ab.rst
+place_b_6,final,0.430,0.000,,0,0,3579974,area_ab.rst
+place_b_7,final,0.460,0.000,,0,0,3566929,area_ab.rst
+backend_a_8,final,0.550,0.000,,0,0,3602829,clock_ab.rst
+b,placed,0.125,0.000,0.200,,,3544271,placement_b.rst
+b,global route,0.245,0.000,0.185,0,,3567751,backend_b.rst
+b,final,0.370,0.000,,0,0,3569026,backend_b.rst
