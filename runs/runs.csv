@@ -41,3 +41,6 @@ backend_a_8,final,0.550,0.000,,0,0,3602829,clock_ab.rst
 b,placed,0.125,0.000,0.200,,,3544271,placement_b.rst
 b,global route,0.245,0.000,0.185,0,,3567751,backend_b.rst
 b,final,0.370,0.000,,0,0,3569026,backend_b.rst
+signoff_a_4,sign-off,0.582,0.000,0.058,0,0,3603586,signoff_ab.rst
+signoff_b_1,sign-off failed (electrical),0.393,0.000,0.123,0,,3568687,signoff_ab.rst
+signoff_b_2,sign-off failed (drc),0.394,0.000,0.123,0,8,3569026,signoff_ab.rst

@@ -2,16 +2,32 @@ name,figure,value
 cathode_readout,bench_accept_latency_cycles,7
 cathode_readout,bench_accept_rate_khz,111
 cathode_readout,bench_frame_cycles_full,723
-cathode_readout,cell_area_um2,674391
+cathode_readout,cell_area_um2,673622
 cathode_readout,core_area_um2,8.13622e+06
 cathode_readout,die_area_um2,8.2678e+06
 cathode_readout,excepted_endpoints,44
 cathode_readout,exceptions,6
-cathode_readout,hold_slack_ns,0.1107
+cathode_readout,hold_slack_ns,0.058488
 cathode_readout,max_delays_ns,37.425
 cathode_readout,period_ns,12.475
-cathode_readout,power_mw,121.363
-cathode_readout,setup_slack_ns,0.725761
+cathode_readout,power_mw,121.122
+cathode_readout,setup_slack_ns,0.581512
 cathode_readout,synth_cells,38104
 cathode_readout,timed_endpoints,43382
-cathode_readout,wire_length_um,4.48111e+06
+cathode_readout,wire_length_um,4.48027e+06
+cathode_readout_b,bench_accept_latency_cycles,7
+cathode_readout_b,bench_accept_rate_khz,111
+cathode_readout_b,bench_frame_cycles_full,723
+cathode_readout_b,cell_area_um2,648254
+cathode_readout_b,core_area_um2,7.60633e+06
+cathode_readout_b,die_area_um2,7.7347e+06
+cathode_readout_b,excepted_endpoints,44
+cathode_readout_b,exceptions,6
+cathode_readout_b,hold_slack_ns,0.12268
+cathode_readout_b,max_delays_ns,37.425
+cathode_readout_b,period_ns,12.475
+cathode_readout_b,power_mw,119.863
+cathode_readout_b,setup_slack_ns,0.393616
+cathode_readout_b,synth_cells,38104
+cathode_readout_b,timed_endpoints,43382
+cathode_readout_b,wire_length_um,4.51195e+06

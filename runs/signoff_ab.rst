@@ -76,3 +76,60 @@ B's first whole sign-off, in the same clean run, failed on the slow-corner
 slew of five antenna repeaters that the router had put in after the last
 repair of slew (``runs/backend_b.rst``). That was mended in commit
 ``68409b3``.
+
+``make signoff OUTLINES=b SIGNOFF_FLAGS="--record -j 12"`` on a clean clone
+of commit ``c9507d0`` then built A (its final DEF identical, byte for byte,
+to the one signed off above) and B, and ran B's own checks and the pin
+comparison, which all passed. Its sign-off step was stopped by mistake two
+minutes in, and ``signoff run signoff/cathode_readout_b.toml --record -j 12``
+was run in the same clone on the same build::
+
+    PASS  frozen       4 of 4 items passed   (logic, pins and pin order: 0 changes)
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          10 of 10 items passed
+    FAIL  drc          3 of 4 items passed
+            fail rule/ct.1_b: 8 of 'ct.1_b : maximum length of mcon : 0.17um' at (832.03, 3170.07),
+                 (1156.79, 368.48), (1156.79, 368.31) and 5 more
+    PASS  goals        4 of 4 items passed
+    SIGNOFF FAIL cathode_readout_b (not signed off): 29 passed; failed: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - B
+   * - setup slack, slow corner, func
+     - +0.394 ns (``accepts.pin_bx[0]`` to ``history.hit_vector[62]``, the
+       window compare)
+   * - hold slack, fast corner
+     - +0.123 ns (``group[2].lane.hold[26]`` to ``group[2].lane.pin_data[28]/SCD``)
+   * - setup slack, shift mode
+     - +13.73 ns
+   * - port skew at the port registers, slow corner
+     - 0.132 ns (clk), 0.003 ns (aclk)
+   * - clock slew at the sinks, typical corner
+     - 103 ps
+   * - power, workload, typical corner
+     - 119.9 mW
+   * - static IR drop, each rail
+     - 0.027% (0.49 mV), fed over every met5 strap as in A
+   * - die area
+     - 7,734,699 um2 (goal 7,735,000)
+   * - LVS
+     - matched
+   * - DRC
+     - 8 markers of ``ct.1_b``: four mcon shapes 0.295 um long against the
+       0.17 um maximum
+
+B is not signed off. The four long mcon shapes lie at (832.03, 3169.99),
+(1156.79, 368.39), (1157.25, 373.83) and (1229.01, 327.93), beside taps and
+output-stage flops in the south band and by a clock leaf buffer in the
+north. A's GDS has none. Their cause has not been found and no fix has been
+tried; the row stands in ``signoff/pending``.
+
+The worst routed setup path of B is the window compare, as placed
+(``runs/placement_b.rst``) and as in A.
