@@ -126,10 +126,16 @@ was run in the same clone on the same build::
        0.17 um maximum
 
 B is not signed off. The four long mcon shapes lie at (832.03, 3169.99),
-(1156.79, 368.39), (1157.25, 373.83) and (1229.01, 327.93), beside taps and
-output-stage flops in the south band and by a clock leaf buffer in the
-north. A's GDS has none. Their cause has not been found and no fix has been
-tried; the row stands in ``signoff/pending``.
+(1156.79, 368.39), (1157.25, 373.83) and (1229.01, 327.93). A's GDS has none.
+At all four, read in B's GDS with KLayout, the router's li1-met1 via
+(``VIA_L1M1_PR``) overlaps by 0.045 um an mcon inside a set-flop
+(``sdfstp_1`` three times, ``sdfstp_2`` once), and the two cuts merge into
+one shape of 0.295 by 0.17 um::
+
+    mcon (832005,3169905;832175,3170075) cell VIA_L1M1_PR
+    mcon (831880,3169905;832050,3170075) cell sky130_fd_sc_hd__sdfstp_1
+
+No fix has been tried yet; the row stands in ``signoff/pending``.
 
 The worst routed setup path of B is the window compare, as placed
 (``runs/placement_b.rst``) and as in A.
