@@ -4,6 +4,8 @@ export TMPDIR ?= /tmp
 
 HISTORY_DEPTH ?= 84
 SIGNOFF_CONFIG := signoff/cathode_readout.toml
+# written by scripts/hidden_cuts.py, read by the router's last step
+export HIDDEN_CUTS = $(CURDIR)/build/flow/views/hidden_cuts.tcl
 
 include tools/flow.mk
 include tools/layout.mk
@@ -15,6 +17,15 @@ include tools/views.mk
   utilization-final layout-image-final pin-compare
 
 all: place
+
+# Cuts that the cell library draws under a signal pin but leaves out of the
+# pin's abstract; routing reroutes any net whose via lands beside one
+# (flow/pin_cuts.tcl).
+$(HIDDEN_CUTS): scripts/hidden_cuts.py $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+	mkdir -p $(dir $@)
+	python3 scripts/hidden_cuts.py $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $@
 
 # lint of the RTL alone
 lint:

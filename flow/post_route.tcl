@@ -98,3 +98,9 @@ if { [info exists ::env(ROUTE_SLEW_MARGIN)] } {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_slew_drc.rpt -verbose 1
   }
 }
+
+# Last: vias beside the cuts that a pin's abstract leaves out (flow/pin_cuts.tcl)
+source $::env(LAYOUT_DIR)/pin_cuts.tcl
+if { [repair_hidden_cuts $block $::env(REPORTS_DIR)/5_route_cuts_drc.rpt] && [check_antennas] } {
+  error "hidden cuts: the nets routed again break the antenna rule"
+}
