@@ -109,7 +109,7 @@ floorplan: outline $(LAYOUT_RESULTS)/1_synth.odb
 	$(ORFS) $(ORFS_KEEP_NETLIST) floorplan
 
 # floorplan and placement are redone together when a script of theirs changes
-PLACE_SCRIPTS = flow/config.mk $(filter-out flow/backend.mk flow/outline_b.tcl flow/clock_tree.tcl flow/clock_balance.tcl \
+PLACE_SCRIPTS = flow/config.mk $(filter-out flow/backend.mk flow/outline_b.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/pin_cuts.tcl \
   flow/post_cts.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/post_route.tcl, $(sort $(wildcard flow/*.tcl)))
 
 $(STAMP_DIR)/place_$(LAYOUT_VARIANT): $(PLACE_SCRIPTS) FORCE
