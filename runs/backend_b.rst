@@ -106,3 +106,57 @@ straps a net against A's 74, and the same 297 met5 straps, each 131.10 um
 shorter. Sign-off feeds the grid over every met5 strap in both outlines,
 as no [power] sources are given, so B's IR figure rests on the same feeds
 as A's.
+
+Cuts that the pin abstracts leave out
+-------------------------------------
+
+B's sign-off at commit ``c9507d0`` failed DRC on eight ``ct.1_b`` markers:
+four mcon shapes 0.295 um long, at (832.03, 3169.99), (1156.79, 368.39),
+(1157.25, 373.83) and (1229.01, 327.93). A's GDS has none.
+
+Diagnosis, from that run's final DEF and the library's views:
+
+- At each place the router's li1-met1 via (``L1M1_PR``) stands on the
+  ``SET_B`` pin of a set-flop (``sdfstp_1`` three times, ``sdfstp_2`` once),
+  0.125 um east of an mcon of the cell.
+- The router's cell abstract draws ``SET_B`` in li1, met1 and one mcon, at
+  x 8.94 to 9.11 um. The cell's layout has a second mcon under the pin's west
+  pad (x 6.64 to 6.81 um, y 1.445 to 1.615 um), which the abstract leaves
+  out. The router therefore does not see it, and its via's cut merges with
+  it: 0.17 + 0.17 - 0.045 = 0.295 um.
+- All four nets are reset nets that the slew repair after detailed routing
+  buffered and routed again (``load_slew45934`` and ``load_slew44236``). A's
+  main routing put no via there.
+
+``scripts/hidden_cuts.py`` lists every such cut: mcon shapes of a cell's
+layout that lie under a signal pin's li1 or met1 and are not in the pin's
+abstract. It finds 24 in 18 cells: ``SET_B`` of ``sdfstp`` and ``sdfsbp``,
+``RESET_B`` of ``sdfrtp``, ``sdfrbp``, ``sdfrtn``, ``dfrtp``, ``dfrbp`` and
+``dfrtn``, and ``CLK`` of ``dlclkp_2``. The last step after detailed routing
+(``flow/pin_cuts.tcl``, run at the end of ``flow/post_route.tcl`` on both
+outlines) finds every li1-met1 via nearer such a cut than the mcon spacing
+of 0.19 um, and not exactly on it. It then routes those nets again with the
+cuts of their pins blocked on the mcon layer, takes the blockages away,
+looks again, and stops the flow if a via is left.
+
+Seen on the databases of the sign-off run at ``c9507d0``:
+
+- B's final database: the step finds exactly the four places of the markers.
+  A's final database: none.
+- With that run's routed B database, the step routed the two nets again in
+  about 2 seconds, and none was left. A copy of the step that neither takes
+  the wires off nor blocks the cuts fails, as it must::
+
+    hidden cuts:   left net43050 {outputs.crc\[27\]$_DFFE_PN1P_/SET_B} 1229.07 327.93
+    Error: t7.tcl, 9 hidden cuts: 4 vias still beside a hidden cut after routing 2 nets again
+
+- Of two weaker copies, one that only takes the wires off and one that only
+  blocks the cuts, each also left none. Routed again, the router placed its
+  vias elsewhere in both. The blocking is kept, so that the result does not
+  rest on where the router happens to start.
+
+In the flow at commit ``87fd435``, A's step finds no via and changes
+nothing. A's final DEF is byte for byte the signed-off one (md5
+``bf6edd64``). B's step finds the same four vias, routes ``net44748`` and
+``net43050`` again and leaves none. B's clock tree, utilization (46.92%) and
+own checks are as before.
