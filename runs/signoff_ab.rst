@@ -135,7 +135,33 @@ one shape of 0.295 by 0.17 um::
     mcon (832005,3169905;832175,3170075) cell VIA_L1M1_PR
     mcon (831880,3169905;832050,3170075) cell sky130_fd_sc_hd__sdfstp_1
 
-No fix has been tried yet; the row stands in ``signoff/pending``.
+The cause and the fix are in ``runs/backend_b.rst`` (Cuts that the pin
+abstracts leave out).
 
 The worst routed setup path of B is the window compare, as placed
 (``runs/placement_b.rst``) and as in A.
+
+B after the hidden-cut step
+---------------------------
+
+``make signoff OUTLINES=b SIGNOFF_FLAGS="--record -j 12"`` on a clean clone
+of commit ``87fd435`` (74.5 minutes) built A, whose final DEF was again
+byte for byte the signed-off one, and B, whose routing step routed the two
+nets again (``runs/backend_b.rst``). B's own checks and the pin comparison
+passed. Sign-off of B::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          10 of 10 items passed
+    FAIL  drc          3 of 4 items passed, 3876 s
+            fail pending/rule/ct.1_b: nothing fails under the pending row cathode_readout_b:drc:rule/ct.1_b: remove the row
+    SIGNOFF FAIL cathode_readout_b (not signed off): 29 passed; failed: drc; not applicable: rebuilt, levels, faults, record
+
+The deck found no marker in B's GDS. The check failed only because the
+row of the old markers still stood in ``signoff/pending``. The row was
+removed in commit ``385065c``. Setup +0.394 ns, hold +0.123 ns and power
+119.86 mW are as in the run before. The two nets routed again are reset
+nets, off every timed worst path.
