@@ -47,10 +47,11 @@ mutants:
 FORMAL_DIR := build/formal
 MUTANT_PROOFS := tail-place entry-slot-reset
 TAIL_PLACE ?= 11
-# the entry_slot proof finishes at a reduced history only
+# both proofs run at the block's history depth; the entry_slot proof takes
+# about 70 minutes and 10 GB there
 PROOF_DEPTH_tail-place ?= $(HISTORY_DEPTH)
-PROOF_DEPTH_entry-slot-reset ?= 32
-PROOF_SECONDS ?= 1800
+PROOF_DEPTH_entry-slot-reset ?= $(HISTORY_DEPTH)
+PROOF_SECONDS ?= 6000
 UNMATCHED_tail-place :=
 UNMATCHED_entry-slot-reset := history.entry_slot history.tail_slot history.after_slot
 

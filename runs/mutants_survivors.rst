@@ -3,9 +3,10 @@ Surviving mutants
 
 The sign-off mutant check left three survivors on the frozen RTL, two in the
 history (2 and 21, drawn over all modules) and one in a lane (109, drawn in
-control logic). Mutant 2 is proved equivalent to the RTL at the block's size, and mutant 21
-only at a history depth of 32. The lane's changes the SRAM contents. 21 and
-109 stay open in ``signoff/pending``, the project's one list of open items.
+control logic). Mutants 2 and 21 are proved equivalent to the RTL at the
+block's size (``HISTORY_DEPTH`` 84). The lane's mutant changes the SRAM
+contents; 109 stays open in ``signoff/pending``, the project's one list of
+open items.
 
 Proofs
 ------
@@ -17,7 +18,8 @@ tool's structural equivalence check on them (``formal/history_equivalence.ys``).
 that has the same name in both copies must agree in every cycle, given that all
 of them agreed in the cycle before. This holds from any pair of equal
 start states and after any reset. ``equiv_status -assert`` fails the target
-on any point left unproven, and ``timeout`` fails it after 30 minutes.
+on any point left unproven, and ``timeout`` fails it after 100 minutes
+(``PROOF_SECONDS``).
 
 Mutant 2 inverts bit 0 of the tail in the comparison of place 11. For an odd
 place ``p >= tail`` and ``p >= tail ^ 1`` agree, and the check proves all
@@ -28,10 +30,19 @@ can hold different slot fields, so ``entry_slot``, ``tail_slot`` and
 ``after_slot`` are left unmatched. The views compare each slot field masked by
 its owned bit instead (``owned_slot``, ``owned_tail_slot``), which is all that
 the outputs read. With these points the induction closes. The proof finishes
-at ``HISTORY_DEPTH`` 8 (16 s), 16 (67 s) and 32 (under 6 minutes), and the target
-runs it at 32. At 84 the check had not finished after more than 11 minutes
-and was stopped, and a run at 48 was still in the induction when this record
-was written. The proof therefore holds at a reduced history only.
+at ``HISTORY_DEPTH`` 8 (16 s), 16 (67 s) and 32 (under 6 minutes). An earlier
+run at 84 was stopped after 11 minutes without an answer. Given up to 100
+minutes, ``make mutant-proof-entry-slot-reset PROOF_DEPTH_entry-slot-reset=84``
+at commit ``87fd435`` proved all 4,581 points at depth 84 in 4,226 s
+(10.0 GB)::
+
+    Proved 900 previously unproven $equiv cells.
+      Of those cells 4581 are proven and 0 are unproven.
+    End of script. Logfile hash: 9a00f7ae45, time: 4226.19s, user: 4211.74s, system: 28.72s, MEM: 10017.08 MB peak
+
+The target now runs both proofs at the block's depth. Mutant 21 changes no
+output of the block: after any reset the two copies may differ only in slot
+fields whose owned bit is clear, and no output reads those.
 
 The target was seen to fail on a mutant that is not equivalent. With
 ``make mutant-proof-tail-place TAIL_PLACE=12`` the same fault sits at an even
@@ -79,10 +90,10 @@ Results
      - 19 of 20 (95%)
    * - survivors with an equivalence proof
      - none
-     - 2 at depth 84, 21 at depth 32
+     - 2 and 21, at depth 84
    * - survivors open
      - 2, 21, 109
-     - 109, and 21 at depth 84
+     - 109
    * - line and branch coverage
      - 100%, 100%
      - 100%, 100%
