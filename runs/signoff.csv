@@ -30,4 +30,4 @@ cathode_readout_b,power_mw,119.863
 cathode_readout_b,setup_slack_ns,0.393616
 cathode_readout_b,synth_cells,38104
 cathode_readout_b,timed_endpoints,43382
-cathode_readout_b,wire_length_um,4.51195e+06
+cathode_readout_b,wire_length_um,4.51197e+06
