@@ -84,3 +84,13 @@ inverters.
 
 Not covered: the capture cycle between shifts (no test patterns exist), and
 the SRAMs, which are deselected in test mode and carry no scan.
+
+The release run (``make signoff SIGNOFF_FLAGS="--release -j 12"`` on a clean
+clone of commit ``d856e3a``) ran every own check above again on B's final
+layout, which differs by two reset nets routed again
+(``runs/backend_b.rst``). All passed with the same figures: clock insertion
+3.057 to 3.397 ns at the slow corner (skew 0.340 ns, crossing 0.171 ns) and
+1.100 to 1.267 ns at the fast corner, scan shift 3,370 cycles through eight
+chains of 1,101 or 1,102 flops, the reset run on the RTL and the final
+netlist, utilization 46.54% as placed and 46.92% at the end, the views
+within 10.6 ps, and the pin comparison.

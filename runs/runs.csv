@@ -45,3 +45,5 @@ signoff_a_4,sign-off,0.582,0.000,0.058,0,0,3603586,signoff_ab.rst
 signoff_b_1,sign-off failed (electrical),0.393,0.000,0.123,0,,3568687,signoff_ab.rst
 signoff_b_2,sign-off failed (drc),0.394,0.000,0.123,0,8,3569026,signoff_ab.rst
 signoff_b_3,sign-off failed (pending row with nothing under it),0.394,0.000,0.123,0,0,3569026,signoff_ab.rst
+signoff_a_5,release sign-off,0.582,0.000,0.058,0,0,3603586,signoff_ab.rst
+signoff_b_4,release sign-off,0.394,0.000,0.123,0,0,3569026,signoff_ab.rst

@@ -125,7 +125,7 @@ was run in the same clone on the same build::
      - 8 markers of ``ct.1_b``: four mcon shapes 0.295 um long against the
        0.17 um maximum
 
-B is not signed off. The four long mcon shapes lie at (832.03, 3169.99),
+At that commit B was not signed off. The four long mcon shapes lie at (832.03, 3169.99),
 (1156.79, 368.39), (1157.25, 373.83) and (1229.01, 327.93). A's GDS has none.
 At all four, read in B's GDS with KLayout, the router's li1-met1 via
 (``VIA_L1M1_PR``) overlaps by 0.045 um an mcon inside a set-flop
@@ -165,3 +165,72 @@ row of the old markers still stood in ``signoff/pending``. The row was
 removed in commit ``385065c``. Setup +0.394 ns, hold +0.123 ns and power
 119.86 mW are as in the run before. The two nets routed again are reset
 nets, off every timed worst path.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS="--release -j 12"`` on a clean clone of commit
+``d856e3a`` (2 h 21 min). Before it, B's stale row was removed and B's
+figures in ``runs/signoff.csv`` were taken from the ``--record`` run at
+``87fd435``. Both final DEFs were again byte for byte those of the runs
+before (A ``bf6edd64``, B ``bd4ac7c6``). Every own check passed on both
+outlines, and the pin comparison passed. A release run judges every check
+and compares the figures with ``runs/signoff.csv`` (``record``) and the
+committed hand-off constraints with the ones built (``rebuilt``)::
+
+    signoff 1.6d: cathode_readout (block, sky130hd)
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          10 of 10 items passed, 2351 s
+    PASS  drc          3 of 3 items passed, 4009 s
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS cathode_readout: 31 passed; not applicable: frozen, levels, faults
+
+    signoff 1.6d: cathode_readout_b (block, sky130hd)
+    PASS  rebuilt      2 of 2 items passed
+    PASS  frozen       4 of 4 items passed
+            note: pins: frozen.except allows 108 changes
+    PASS  mutants      2 of 2 items passed
+            note: survivor 109 (control): rtl/intake_lane.sv:269: group[2].lane.write_enable is never reset
+    PASS  lvs          10 of 10 items passed, 2338 s
+    PASS  drc          3 of 3 items passed, 3806 s
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS cathode_readout_b: 32 passed; not applicable: levels, faults
+    make signoff failed: nothing
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A
+     - B
+   * - setup slack, slow corner, func
+     - +0.582 ns
+     - +0.394 ns
+   * - hold slack, fast corner
+     - +0.058 ns
+     - +0.123 ns
+   * - setup slack, shift mode, slow corner
+     - +13.93 ns
+     - +13.73 ns
+   * - port skew at the port registers, slow corner (clk)
+     - 0.141 ns
+     - 0.132 ns
+   * - power, workload, typical corner
+     - 121.1 mW
+     - 119.9 mW
+   * - static IR drop, each rail
+     - 0.027% (0.49 mV)
+     - 0.027% (0.49 mV)
+   * - DRC markers, LVS
+     - 0, matched
+     - 0, matched
+   * - cell area, sign-off's count
+     - 673,622 um2
+     - 648,254 um2
+
+The clock insertion on each outline's own sign-off extraction at the slow
+corner, read by ``make clock-report`` with ``CLOCK_REPORT_SPEF`` set to the
+run's ``parasitics/ss_100C_1v60.spef``: A 3.096 to 3.474 ns (skew 0.377 ns),
+B 3.081 to 3.498 ns (skew 0.417 ns), within the 3.5 ns limit by 26 ps and
+2 ps. At the fast corner A reads 1.130 to 1.308 ns and B 1.126 to 1.308 ns.
