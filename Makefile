@@ -98,19 +98,21 @@ layout-image-final: handoff
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-# Both outlines from one checkout: each is built to its hand-off views, runs
+# Release 1.1 of both outlines from one checkout (OUTLINES="a b" is release
+# 1.0): each is built to its hand-off views, runs
 # the project's own checks (clock insertion and skew, the scan shift, the
 # four-state reset run, utilization at the start and at the end, the floorplan
 # check, the abstract and the timing views) and the whole sign-off command;
-# then B's pins are compared with A's. OUTLINES=b signs off B alone, which
-# still builds A first. Every step runs, and the target fails if any of them
-# did.
+# then B's pins are compared with A's. Every step runs, and the target fails
+# if any of them did.
 SIGNOFF_FLAGS ?=
-OUTLINES ?= a b
+OUTLINES ?= a11 b11
 OWN_CHECKS = views view-check view-timing-check clock-reports scan-shift reset-states place-check utilization-final
 
 # insertion delay and skew at each corner, on the extraction that sign-off
-# makes (the kit's maximum RC at the slow corner, minimum at the fast one)
+# makes (the kit's maximum RC at the slow corner, minimum at the fast one);
+# release 1.1 holds the latest sink to 3.40 ns
+export CLOCK_INSERTION_TARGET = $(if $(LAYOUT_BASE),3.40)
 clock-reports: views
 	@failed=""; for corner in slow fast; do \
 	  $(MAKE) --no-print-directory clock-report CLOCK_REPORT_CORNER=$$corner \
@@ -138,8 +140,8 @@ utilization-final: handoff
 
 # Ports of outline B against A from their final DEFs. PIN_COMPARE_STRIP (um),
 # when set, also holds B's die to A's less a strip of exactly that width.
-PIN_COMPARE_A ?= build/handoff/a/cathode_readout.def
-PIN_COMPARE_B ?= build/handoff/b/cathode_readout.def
+PIN_COMPARE_A ?= build/handoff/$(word 1,$(OUTLINES))/cathode_readout.def
+PIN_COMPARE_B ?= build/handoff/$(word 2,$(OUTLINES))/cathode_readout.def
 PIN_COMPARE_TABLE ?= runs/pins_ab.rst
 PIN_COMPARE_STRIP ?=
 

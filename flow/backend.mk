@@ -22,3 +22,13 @@ export CLOCK_BALANCE_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrc
 
 # finish
 export USE_FILL = 1
+
+# release 1.1 (variants a11 and b11): clock branches evened out to a skew
+# aim rather than to the latest branch
+ifneq ($(filter a11 b11,$(FLOW_VARIANT)),)
+export CLOCK_SKEW_AIM_PLACED = 0.35
+export CLOCK_SKEW_AIM_ROUTED = 0.35
+export CLOCK_SPLIT_LOAD = 0.2
+export ROUTE_SLEW_MARGIN = 10
+export SKIP_INCREMENTAL_REPAIR = 1
+endif

@@ -267,3 +267,67 @@ proc rebalance_clock_branches { tolerance } {
   }
   return [list $new_cells $changed_nets]
 }
+
+# Evens the branches out to a skew aim instead of to the latest branch: a
+# branch gets only the delay that lifts its earliest sink to within the aim
+# of the latest sink of the tree without delay cells. A cell may overshoot
+# the need by up to the tolerance, since the smallest cell adds 0.25 ns. Each branch's own
+# arrivals are its sinks' less what its delay cells add, and a branch whose
+# cells are more than the tolerance away from what it needs gets them chosen
+# anew from the table. Returns the new cells and the nets that lost or
+# gained loads.
+proc balance_to_skew_aim { tolerance aim } {
+  set plans {}
+  foreach branch [clock_branches] {
+    lassign $branch name ahead sinks
+    set arrivals [lmap pin $sinks { get_property $pin arrival_max_rise }]
+    set cells [branch_delay_cells $ahead]
+    set added 0.0
+    if { $cells != {} } {
+      set into [get_pins [get_full_name [lindex $cells end]]/A]
+      set out [get_pins [get_full_name [lindex $cells 0]]/X]
+      set added [expr { [get_property $out arrival_max_rise] - [get_property $into arrival_max_rise] }]
+    }
+    lappend plans [list $name $ahead $cells $added [expr { [tcl::mathfunc::min {*}$arrivals] - $added }] \
+      [expr { [tcl::mathfunc::max {*}$arrivals] - $added }]]
+  }
+  set latest [lindex [lsort -real -decreasing -index 5 $plans] 0]
+  set floor [expr { [lindex $latest 5] - $aim }]
+  puts [format "clock balance: latest sink without delay cells in %s at %.3f ns, earliest sinks lifted to %.3f ns" \
+    [lindex $latest 0] [lindex $latest 5] $floor]
+
+  set new_cells {}
+  set changed_nets {}
+  foreach plan $plans {
+    lassign $plan name ahead cells added earliest last
+    set needed [expr { max(0.0, $floor - $earliest) }]
+    if { abs($needed - $added) < $tolerance } {
+      continue
+    }
+    if { $cells != {} } {
+      lappend changed_nets [remove_clock_delays $cells]
+    }
+    set missing $needed
+    set inserted 0
+    while { $missing >= $tolerance } {
+      set chosen ""
+      foreach { cell delay } $::clock_delay_cells {
+        if { $delay <= $missing + $tolerance } {
+          set chosen $cell
+          break
+        }
+      }
+      if { $chosen == "" } {
+        break
+      }
+      set delay_cell [insert_clock_delay $ahead $chosen]
+      lappend new_cells $delay_cell
+      set ahead [get_pins [get_full_name $delay_cell]/A]
+      set missing [expr { $missing - [dict get $::clock_delay_cells $chosen] }]
+      incr inserted
+    }
+    puts [format "clock balance: %-30s %7.3f to %7.3f ns own, %d delay cells for %.3f ns" $name $earliest $last \
+      $inserted $needed]
+  }
+  return [list $new_cells $changed_nets]
+}

@@ -1,3 +1,17 @@
+# Release 1.1 repairs on the global routes here, in place of the stock
+# repairs, and sizes only the cells of failing paths.
+if { [info exists ::env(RECOVERY_SETUP_ARGS)] } {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design_helper
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup {*}$::env(RECOVERY_SETUP_ARGS)
+  repair_timing_helper -hold
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental
+}
+
 # scan enable on routed estimates
 global_route -start_incremental
 estimate_parasitics -global_routing

@@ -17,7 +17,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-lassign [rebalance_clock_branches 0.1] added changed
+if { [info exists ::env(CLOCK_SKEW_AIM_ROUTED)] } {
+  lassign [balance_to_skew_aim 0.1 $::env(CLOCK_SKEW_AIM_ROUTED)] added changed
+} else {
+  lassign [rebalance_clock_branches 0.1] added changed
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 

@@ -2,6 +2,9 @@
 # of CLOCK_REPORT_CORNER (slow by default, or fast), and CLOCK_REPORT_SPEF
 # where given, else estimates the wires.
 set insertion_limit 3.5
+if { [info exists ::env(CLOCK_INSERTION_TARGET)] && $::env(CLOCK_INSERTION_TARGET) != "" } {
+  set insertion_limit $::env(CLOCK_INSERTION_TARGET)
+}
 set skew_limit 0.6
 
 set corner slow
@@ -90,7 +93,7 @@ foreach clock {clk aclk} {
   }
   lassign [report_group "$clock all" $sinks] low high
   if { $high > $insertion_limit } {
-    lappend failed [format "%s insertion delay %.3f ns over %.1f ns" $clock $high $insertion_limit]
+    lappend failed [format "%s insertion delay %.3f ns over %.2f ns" $clock $high $insertion_limit]
   }
   if { $high - $low > $skew_limit } {
     lappend failed [format "%s skew %.3f ns over %.1f ns" $clock [expr { $high - $low }] $skew_limit]

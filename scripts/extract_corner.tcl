@@ -1,4 +1,11 @@
-read_db $::env(VIEW_DESIGN)
+if { [file extension $::env(VIEW_DESIGN)] == ".def" } {
+  foreach lef $::env(VIEW_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(VIEW_DESIGN)
+} else {
+  read_db $::env(VIEW_DESIGN)
+}
 
 # Cut resistances are the kit's typical figures (its r+c models), since the
 # technology LEF gives none and the extraction would otherwise take them as zero.
