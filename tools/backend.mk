@@ -35,8 +35,8 @@ $(STAMP_DIR)/cts_$(LAYOUT_VARIANT): flow/backend.mk flow/clock_tree.tcl flow/clo
   flow/scan_enable_repair.tcl FORCE
 	$(stamp_content)
 
-# outline B keeps A's tree (tools/layout.mk)
-ifeq ($(LAYOUT_OUTLINE),a)
+# outline B and release 1.1 keep their start's tree (tools/layout.mk)
+ifeq ($(LAYOUT_OUTLINE)$(LAYOUT_BASE),a)
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(STAMP_DIR)/cts_$(LAYOUT_VARIANT)
 	$(BACKEND_CTS) $(ORFS_KEEP_NETLIST) do-4_1_cts do-4_cts
 endif

@@ -22,6 +22,14 @@ ifeq ($(LAYOUT_OUTLINE),b)
 export ROUTER_SETTINGS ?= $(CURDIR)/tools/router_b.tcl
 endif
 
+# a11 and b11 are release 1.1 of outlines A and B, made from release 1.0's
+# routed database of the same outline (flow/recovery.tcl)
+LAYOUT_BASE = $(patsubst %11,%,$(filter a11 b11,$(LAYOUT_VARIANT)))
+ifneq ($(LAYOUT_BASE),)
+export ROUTER_SETTINGS = $(CURDIR)/tools/router_recovery.tcl
+export RECOVERY_SETUP_ARGS = -few_cells
+endif
+
 LAYOUT_SDC ?= $(CURDIR)/constraints/func.sdc
 LAYOUT_THREADS = 8
 LAYOUT_RESULTS = $(LAYOUT_BUILD)/results/sky130hd/cathode_readout/$(LAYOUT_VARIANT)
@@ -52,7 +60,7 @@ $(LAYOUT_BUILD)/views/$(SRAM_MASTER).lef: $(SRAM_VIEWS)/lef/$(SRAM_MASTER).lef
 layout-views: $(LAYOUT_BUILD)/views/$(SRAM_MASTER).lib $(LAYOUT_BUILD)/views/$(SRAM_MASTER).lef
 
 # outline from the netlist
-ifeq ($(LAYOUT_OUTLINE),a)
+ifeq ($(LAYOUT_OUTLINE)$(LAYOUT_BASE),a)
 $(STAMP_DIR)/outline_$(LAYOUT_VARIANT): $(LAYOUT_NETLIST) flow/floorplan.tcl FORCE
 	$(stamp_content)
 
@@ -67,7 +75,38 @@ outline: $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk
 A_RESULTS = $(LAYOUT_BUILD)/results/sky130hd/cathode_readout/a
 A_HANDOFF = $(CURDIR)/build/handoff/a/cathode_readout.v
 
-ifeq ($(LAYOUT_OUTLINE),b)
+ifneq ($(LAYOUT_BASE),)
+BASE_RESULTS = $(LAYOUT_BUILD)/results/sky130hd/cathode_readout/$(LAYOUT_BASE)
+BASE_HANDOFF = $(CURDIR)/build/handoff/$(LAYOUT_BASE)/cathode_readout.v
+
+$(BASE_HANDOFF):
+	$(MAKE) --no-print-directory LAYOUT_VARIANT=$(LAYOUT_BASE) handoff
+
+$(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk: $(BASE_HANDOFF)
+	cp $(LAYOUT_BUILD)/outline_$(LAYOUT_BASE).mk $@
+
+$(STAMP_DIR)/recovery_$(LAYOUT_VARIANT): flow/recovery.tcl flow/repeaters.tcl flow/clock_balance.tcl flow/clock_split.tcl scripts/dump_cells.tcl $(ROUTER_SETTINGS) \
+  flow/config.mk flow/backend.mk FORCE
+	$(stamp_content)
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(BASE_HANDOFF) $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk $(STAMP_DIR)/recovery_$(LAYOUT_VARIANT) \
+  | layout-views
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(BASE_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/base_route.odb
+	cp $(BASE_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/base_route.sdc
+	DUMP_DB=$(A_RESULTS)/2_floorplan.odb DUMP_OUT=$(LAYOUT_RESULTS)/floorplan_sizes.txt \
+	  laypnr -exit -no_splash -threads 1 scripts/dump_cells.tcl > $(LAYOUT_RESULTS)/floorplan_sizes.log 2>&1
+	RECOVERY_SIZES=$(LAYOUT_RESULTS)/floorplan_sizes.txt \
+	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/flow/recovery.tcl RUN_LOG_NAME_STEM=3_recovery
+	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb DEF_FILE=$(LAYOUT_RESULTS)/3_place.def \
+	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
+	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb VERILOG_FILE=$(LAYOUT_RESULTS)/3_place.v \
+	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_place_netlist
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/4_cts.odb ;
+
+place: $(LAYOUT_RESULTS)/4_cts.odb
+else ifeq ($(LAYOUT_OUTLINE),b)
 $(A_HANDOFF):
 	$(MAKE) --no-print-directory LAYOUT_VARIANT=a handoff
 
@@ -79,7 +118,7 @@ $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk: $(A_HANDOFF)
 	    printf "export EAST_STRIP = 0.000\nexport STRIP_OF_A = %.3f\n", strip }' $(LAYOUT_BUILD)/outline_a.mk > $@
 	cat $@
 
-$(STAMP_DIR)/outline_b_$(LAYOUT_VARIANT): flow/outline_b.tcl $(ROUTER_SETTINGS) flow/config.mk flow/pins.tcl \
+$(STAMP_DIR)/outline_b_$(LAYOUT_VARIANT): flow/outline_b.tcl flow/repeaters.tcl $(ROUTER_SETTINGS) flow/config.mk flow/pins.tcl \
   flow/plan.tcl flow/pdn.tcl flow/tapcell.tcl FORCE
 	$(stamp_content)
 
@@ -109,7 +148,7 @@ floorplan: outline $(LAYOUT_RESULTS)/1_synth.odb
 	$(ORFS) $(ORFS_KEEP_NETLIST) floorplan
 
 # floorplan and placement are redone together when a script of theirs changes
-PLACE_SCRIPTS = flow/config.mk $(filter-out flow/backend.mk flow/outline_b.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/pin_cuts.tcl \
+PLACE_SCRIPTS = flow/config.mk $(filter-out flow/backend.mk flow/outline_b.tcl flow/repeaters.tcl flow/recovery.tcl flow/clock_split.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/pin_cuts.tcl \
   flow/post_cts.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/post_route.tcl, $(sort $(wildcard flow/*.tcl)))
 
 $(STAMP_DIR)/place_$(LAYOUT_VARIANT): $(PLACE_SCRIPTS) FORCE

@@ -32,8 +32,23 @@ views: $(VIEW_FILES)
 $(VIEW_DIR)/cathode_readout.lef: $(HANDOFF_NETLIST) scripts/write_abstract.tcl
 	$(call view_run,scripts/write_abstract.tcl,abstract,VIEW_LEF=$@)
 
+# Release 1.1 is extracted by OpenROAD from the final DEF, as sign-off
+# extracts it: the layout tool's own extractor reads the clock spines lighter.
+ifneq ($(LAYOUT_BASE),)
+VIEW_EXTRACT_TOOL = openroad -threads $(VIEW_THREADS) -no_init -exit
+VIEW_EXTRACT_DESIGN = $(HANDOFF_DEF)
+else
+VIEW_EXTRACT_TOOL = $(VIEW_TOOL)
+VIEW_EXTRACT_DESIGN = $(VIEW_DESIGN)
+endif
+VIEW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(LAYOUT_BUILD)/views/$(SRAM_MASTER).lef
+
 $(VIEW_DIR)/cathode_readout_%.spef: $(HANDOFF_NETLIST) scripts/extract_corner.tcl flow/views.mk
-	$(call view_run,scripts/extract_corner.tcl,extract_$*,VIEW_CORNER=$* VIEW_RULES=$(VIEW_RULES_$*) VIEW_SPEF=$@)
+	mkdir -p $(VIEW_WORK) $(VIEW_DIR)
+	env VIEW_CORNER=$* VIEW_RULES=$(VIEW_RULES_$*) VIEW_SPEF=$@ VIEW_DESIGN=$(VIEW_EXTRACT_DESIGN) "VIEW_LEFS=$(VIEW_LEFS)" \
+	  $(VIEW_EXTRACT_TOOL) scripts/extract_corner.tcl > $(VIEW_WORK)/extract_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/extract_$*.log; exit 1; }
 
 # The hand-off constraints are committed in constraints/handoff/<variant>.
 # A generated file that differs from its committed copy stops the views
