@@ -1,6 +1,7 @@
 # Trunk drivers of the clock whose net carries more than the limit (pF)
 # share their loads with a twin beside them: the loads are cut in two at the
 # median along the wider side of their spread, and the twin takes one half.
+# A net must not take its cell's name, which a Verilog netlist can't hold.
 proc split_clock_drivers { limit } {
   set block [ord::get_db_block]
   set twins 0
@@ -35,7 +36,7 @@ proc split_clock_drivers { limit } {
     set moved [lrange $sorted [expr { [llength $sorted] / 2 }] end]
 
     set twin [odb::dbInst_create $block [$inst getMaster] "clock_twin_$twins"]
-    set twin_net [odb::dbNet_create $block "clock_twin_$twins"]
+    set twin_net [odb::dbNet_create $block "clock_split_$twins"]
     $twin_net setSigType [$output getSigType]
     if { [$output getNonDefaultRule] != "NULL" } {
       $twin_net setNonDefaultRule [$output getNonDefaultRule]

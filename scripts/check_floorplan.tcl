@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
 }
 set start [expr { $placed - 100.0 * $flow_cells / [dict get $figures core] }]
 puts [format "utilization %.2f%% as placed, %.2f%% without the cells that the flow added" $placed $start]
-if { $::env(OUTLINE) == "a" && abs($start - $::env(START_UTILIZATION)) > 0.5 } {
+# release 1.1 keeps the floorplan of its release 1.0 start, checked there
+set recovered [expr { [info exists ::env(LAYOUT_BASE)] && $::env(LAYOUT_BASE) != "" }]
+if { $::env(OUTLINE) == "a" && !$recovered && abs($start - $::env(START_UTILIZATION)) > 0.5 } {
   miss [format "start utilization %.2f%% is not %s%%" $start $::env(START_UTILIZATION)]
 }
 if { $placed > $::env(UTILIZATION_LIMIT) } {
