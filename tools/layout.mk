@@ -25,6 +25,7 @@ endif
 # a11 and b11 are release 1.1 of outlines A and B, made from release 1.0's
 # routed database of the same outline (flow/recovery.tcl)
 LAYOUT_BASE = $(patsubst %11,%,$(filter a11 b11,$(LAYOUT_VARIANT)))
+export LAYOUT_BASE
 ifneq ($(LAYOUT_BASE),)
 export ROUTER_SETTINGS = $(CURDIR)/tools/router_recovery.tcl
 export RECOVERY_SETUP_ARGS = -few_cells
