@@ -28,7 +28,9 @@ export USE_FILL = 1
 ifneq ($(filter a11 b11,$(FLOW_VARIANT)),)
 export CLOCK_SKEW_AIM_PLACED = 0.35
 export CLOCK_SKEW_AIM_ROUTED = 0.35
-export CLOCK_SPLIT_LOAD = 0.2
+export CLOCK_SPLIT_LOAD = 0.15
+export CLOCK_LEAF_SLEW = 0.2
+export ROUTE_SCAN_ENABLE_REPAIR = 1
 export ROUTE_SLEW_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 endif

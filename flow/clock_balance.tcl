@@ -331,3 +331,46 @@ proc balance_to_skew_aim { tolerance aim } {
   }
   return [list $new_cells $changed_nets]
 }
+
+# The taps and the tree builder's leaf buffers take the smallest size whose
+# loads stay within the slew limit on the present parasitics. Returns the
+# names of the nets whose pins moved with the new sizes.
+proc size_clock_leaves { limit } {
+  set db [ord::get_db]
+  set sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+  set touched {}
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(clkbuf_leaf_|clock_tap|clock_gated_tap)} [$inst getName]] || $master != "sky130_fd_sc_hd__clkbuf_16" } {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]] -filter "direction == input"]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set kept $master
+    foreach size $sizes {
+      $inst swapMaster [$db findMaster $size]
+      set worst 0.0
+      foreach pin $loads {
+        set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      }
+      if { $worst <= $limit } {
+        set kept $size
+        break
+      }
+    }
+    $inst swapMaster [$db findMaster $kept]
+    $inst setDoNotTouch $held
+    dict incr counts $kept
+    if { $kept != $master } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  puts "clock leaves: $counts"
+  return $touched
+}

@@ -21,7 +21,8 @@ detailed_placement
 global_route -end_incremental
 
 # The margin covers the macro inputs, whose gate areas are only estimates.
-repair_antennas -iterations 5 -ratio_margin 30
+set antenna_args [expr { [info exists ::env(ANTENNA_REPAIR_ARGS)] ? $::env(ANTENNA_REPAIR_ARGS) : {} }]
+repair_antennas -iterations 5 -ratio_margin 30 {*}$antenna_args
 if { [info exists ::env(ROUTE_SLEW_MARGIN)] } {
   global_route -start_incremental
   estimate_parasitics -global_routing

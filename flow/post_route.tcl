@@ -18,7 +18,14 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if { [info exists ::env(CLOCK_SKEW_AIM_ROUTED)] } {
+  set resized [size_clock_leaves $::env(CLOCK_LEAF_SLEW)]
   lassign [balance_to_skew_aim 0.1 $::env(CLOCK_SKEW_AIM_ROUTED)] added changed
+  foreach name $resized {
+    set net [$block findNet $name]
+    if { $net != "NULL" } {
+      lappend changed $net
+    }
+  }
 } else {
   lassign [rebalance_clock_branches 0.1] added changed
 }
@@ -72,6 +79,11 @@ if { [info exists ::env(ROUTE_SLEW_MARGIN)] } {
   global_route -start_incremental
   set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
   repair_design_helper
+  # release 1.1 also repairs the scan enable tree, which its case analysis
+  # hides from repair, on the extracted wires
+  if { [info exists ::env(ROUTE_SCAN_ENABLE_REPAIR)] } {
+    source $::env(LAYOUT_DIR)/scan_enable_repair.tcl
+  }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
 

@@ -50,6 +50,7 @@ report_stage "as released"
 
 source $::env(LAYOUT_DIR)/repeaters.tcl
 set repeater_clock_cells 1
+set repeater_names {^(rebuffer|load_slew|max_length|split|wire|hold|antbuf|antload|outline_b_inverter_)\d}
 lassign [remove_planned_repeaters recovery] removed trees inverters port_buffers
 global_connect
 puts "recovery: $removed repeaters of $trees trees removed, $inverters inverters kept for inverted loads,\

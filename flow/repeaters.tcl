@@ -24,9 +24,13 @@ proc repeater_polarity { inst } {
   return -1
 }
 
+# names that the repairs give their repeaters; release 1.1 adds the
+# inverters that outline B kept for inverted loads
+set repeater_names {^(rebuffer|load_slew|max_length|split|wire|hold|antbuf|antload)\d}
+
 proc planned_repeater { inst } {
   return [expr { ![$inst isDoNotTouch] && [repeater_polarity $inst] >= 0 \
-    && [regexp {^(rebuffer|load_slew|max_length|split|wire|hold|antbuf|antload)\d} [$inst getName]] }]
+    && [regexp $::repeater_names [$inst getName]] }]
 }
 
 proc signal_pin { inst output } {
