@@ -44,13 +44,14 @@ endif
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 
 $(STAMP_DIR)/global_route_$(LAYOUT_VARIANT): flow/pre_global_route.tcl flow/post_global_route.tcl \
-  flow/scan_enable_repair.tcl FORCE
+  flow/scan_enable_repair.tcl $(RECOVERY_SETTINGS) FORCE
 	$(stamp_content)
 
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(STAMP_DIR)/global_route_$(LAYOUT_VARIANT)
 	$(ORFS) $(ORFS_KEEP_NETLIST) do-5_1_grt
 
-$(STAMP_DIR)/route_$(LAYOUT_VARIANT): flow/post_route.tcl flow/clock_balance.tcl flow/pin_cuts.tcl flow/backend.mk FORCE
+$(STAMP_DIR)/route_$(LAYOUT_VARIANT): flow/post_route.tcl flow/clock_balance.tcl flow/pin_cuts.tcl flow/backend.mk \
+  $(RECOVERY_SETTINGS) FORCE
 	$(stamp_content)
 
 $(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(STAMP_DIR)/route_$(LAYOUT_VARIANT) $(HIDDEN_CUTS)

@@ -29,6 +29,9 @@ export LAYOUT_BASE
 ifneq ($(LAYOUT_BASE),)
 export ROUTER_SETTINGS = $(CURDIR)/tools/router_recovery.tcl
 export RECOVERY_SETUP_ARGS = -few_cells
+export ANTENNA_REPAIR_ARGS = -jumper_only
+# the options above are settings of the stages that follow
+RECOVERY_SETTINGS = tools/layout.mk
 endif
 
 LAYOUT_SDC ?= $(CURDIR)/constraints/func.sdc
@@ -86,7 +89,7 @@ $(BASE_HANDOFF):
 $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk: $(BASE_HANDOFF)
 	cp $(LAYOUT_BUILD)/outline_$(LAYOUT_BASE).mk $@
 
-$(STAMP_DIR)/recovery_$(LAYOUT_VARIANT): flow/recovery.tcl flow/repeaters.tcl flow/clock_balance.tcl flow/clock_split.tcl scripts/dump_cells.tcl $(ROUTER_SETTINGS) \
+$(STAMP_DIR)/recovery_$(LAYOUT_VARIANT): flow/recovery.tcl flow/repeaters.tcl flow/clock_balance.tcl flow/clock_split.tcl scripts/dump_cells.tcl $(ROUTER_SETTINGS) $(RECOVERY_SETTINGS) \
   flow/config.mk flow/backend.mk FORCE
 	$(stamp_content)
 
