@@ -26,9 +26,10 @@ export USE_FILL = 1
 # release 1.1 (variants a11 and b11): clock branches evened out to a skew
 # aim rather than to the latest branch
 ifneq ($(filter a11 b11,$(FLOW_VARIANT)),)
-export CLOCK_SKEW_AIM_PLACED = 0.35
-export CLOCK_SKEW_AIM_ROUTED = 0.35
+export CLOCK_SKEW_AIM_PLACED = 0.25
+export CLOCK_SKEW_AIM_ROUTED = 0.25
 export CLOCK_SPLIT_LOAD = 0.15
+export CLOCK_SPLIT_AGAIN = 0.25
 export CLOCK_LEAF_SLEW = 0.2
 export ROUTE_SCAN_ENABLE_REPAIR = 1
 export ROUTE_SLEW_MARGIN = 10

@@ -2,7 +2,10 @@
 # share their loads with a twin beside them: the loads are cut in two at the
 # median along the wider side of their spread, and the twin takes one half.
 # A net must not take its cell's name, which a Verilog netlist can't hold.
+set clock_twins 0
+
 proc split_clock_drivers { limit } {
+  global clock_twins
   set block [ord::get_db_block]
   set twins 0
   foreach inst [$block getInsts] {
@@ -35,8 +38,8 @@ proc split_clock_drivers { limit } {
     set sorted [lsort -integer -index $axis $places]
     set moved [lrange $sorted [expr { [llength $sorted] / 2 }] end]
 
-    set twin [odb::dbInst_create $block [$inst getMaster] "clock_twin_$twins"]
-    set twin_net [odb::dbNet_create $block "clock_split_$twins"]
+    set twin [odb::dbInst_create $block [$inst getMaster] "clock_twin_$clock_twins"]
+    set twin_net [odb::dbNet_create $block "clock_split_$clock_twins"]
     $twin_net setSigType [$output getSigType]
     if { [$output getNonDefaultRule] != "NULL" } {
       $twin_net setNonDefaultRule [$output getNonDefaultRule]
@@ -64,8 +67,9 @@ proc split_clock_drivers { limit } {
     $twin setDoNotTouch 1
     $twin_net setDoNotTouch 1
     puts [format "clock split: %s carried %.3f pF on %d loads, %d go to clock_twin_%d" $name $load \
-      [llength $loads] [llength $moved] $twins]
+      [llength $loads] [llength $moved] $clock_twins]
     incr twins
+    incr clock_twins
   }
   global_connect
   return $twins

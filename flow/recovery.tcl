@@ -93,7 +93,10 @@ foreach branch [clock_branches] {
   }
 }
 estimate_parasitics -placement
+# a second pass splits the drivers whose halves still carry too much wire
 split_clock_drivers $::env(CLOCK_SPLIT_LOAD)
+estimate_parasitics -placement
+split_clock_drivers $::env(CLOCK_SPLIT_AGAIN)
 estimate_parasitics -placement
 lassign [balance_to_skew_aim 0.1 $::env(CLOCK_SKEW_AIM_PLACED)] added changed
 puts "recovery: [llength $added] clock delay cells"
@@ -103,6 +106,13 @@ report_stage "without repeaters"
 repair_design_helper
 estimate_parasitics -placement
 report_stage "after repair of slew and load"
+
+# Setup is judged on global routes: on B the history's compare paths read
+# over a nanosecond later there than on placement estimates.
+source $::env(LAYOUT_DIR)/pre_global_route.tcl
+global_route
+estimate_parasitics -global_routing
+report_stage "on global routes"
 
 # cells of paths that now miss keep their released sizes
 if { [info exists ::env(RECOVERY_SIZES)] && [sta::worst_slack -max] < 0 } {
@@ -122,7 +132,7 @@ if { [info exists ::env(RECOVERY_SIZES)] && [sta::worst_slack -max] < 0 } {
       }
     }
   }
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   report_stage "$kept cells of missing paths at their released sizes"
 }
 repair_timing_helper -setup {*}$::env(RECOVERY_SETUP_ARGS)
