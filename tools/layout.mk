@@ -28,7 +28,7 @@ LAYOUT_BASE = $(patsubst %11,%,$(filter a11 b11,$(LAYOUT_VARIANT)))
 export LAYOUT_BASE
 ifneq ($(LAYOUT_BASE),)
 export ROUTER_SETTINGS = $(CURDIR)/tools/router_recovery.tcl
-export RECOVERY_SETUP_ARGS = -few_cells
+export RECOVERY_SETUP_ARGS = -few_cells -skip_last_gasp
 export ANTENNA_REPAIR_ARGS = -jumper_only
 # the options above are settings of the stages that follow
 RECOVERY_SETTINGS = tools/layout.mk
