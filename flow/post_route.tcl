@@ -18,7 +18,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if { [info exists ::env(CLOCK_SKEW_AIM_ROUTED)] } {
-  set resized [size_clock_leaves $::env(CLOCK_LEAF_SLEW)]
+  source $::env(LAYOUT_DIR)/clock_split.tcl
+  set resized [repeat_long_clock_nets $::env(CLOCK_TRUNK_SLEW)]
+  lappend resized {*}[size_clock_leaves $::env(CLOCK_LEAF_SLEW)]
   lassign [balance_to_skew_aim 0.1 $::env(CLOCK_SKEW_AIM_ROUTED)] added changed
   foreach name $resized {
     set net [$block findNet $name]
@@ -113,6 +115,14 @@ if { [info exists ::env(ROUTE_SLEW_MARGIN)] } {
     repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_slew_drc.rpt -verbose 1
   }
+}
+
+# Release 1.1: the repairs above can leave a net at its antenna limit
+# exactly, which sign-off's check counts as a violation, so nets near the
+# limit are repaired once more with a margin.
+if { [info exists ::env(ROUTE_ANTENNA_MARGIN)] } {
+  repair_antennas -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_antenna_drc.rpt -verbose 1
 }
 
 # Last: vias beside the cuts that a pin's abstract leaves out (flow/pin_cuts.tcl)

@@ -93,10 +93,11 @@ foreach branch [clock_branches] {
   }
 }
 estimate_parasitics -placement
-# a second pass splits the drivers whose halves still carry too much wire
+# a second pass splits the drivers whose halves still carry too much wire,
+# and repeats single long loads
 split_clock_drivers $::env(CLOCK_SPLIT_LOAD)
 estimate_parasitics -placement
-split_clock_drivers $::env(CLOCK_SPLIT_AGAIN)
+split_clock_drivers $::env(CLOCK_SPLIT_AGAIN) 1
 estimate_parasitics -placement
 lassign [balance_to_skew_aim 0.1 $::env(CLOCK_SKEW_AIM_PLACED)] added changed
 puts "recovery: [llength $added] clock delay cells"

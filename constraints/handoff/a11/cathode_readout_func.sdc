@@ -3,12 +3,12 @@
 # Port delays count from the clock at the register that -reference_pin names, the one
 # nearest the mean arrival of its clock in every corner. Mean arrivals, midway between
 # early and late:
-#   clk slow 3.063 ns
-#   clk typ 1.727 ns
-#   clk fast 1.144 ns
-#   aclk slow 2.844 ns
-#   aclk typ 1.644 ns
-#   aclk fast 1.102 ns
+#   clk slow 3.082 ns
+#   clk typ 1.738 ns
+#   clk fast 1.151 ns
+#   aclk slow 2.871 ns
+#   aclk typ 1.658 ns
+#   aclk fast 1.111 ns
 
 # clocks
 create_clock -name clk -period 12.475 -waveform {0 6.2375} [get_ports clk]
@@ -39,30 +39,30 @@ set_max_transition 0.5 [current_design]
 # core clock ports
 
 # front ends
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports {fe*_data* fe*_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 6.8 [get_ports {fe*_data* fe*_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports fe*_req]
-set_output_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 6.8 [get_ports fe*_req]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {fe*_data* fe*_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 6.8 [get_ports {fe*_data* fe*_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports fe*_req]
+set_output_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 6.8 [get_ports fe*_req]
 
 # track candidates
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports tc_*]
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 5.6 [get_ports tc_*]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports tc_*]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 5.6 [get_ports tc_*]
 
 # accepts
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports l1a_*]
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 6.2 [get_ports l1a_*]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports l1a_*]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 6.2 [get_ports l1a_*]
 
 # serializer
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports ser_ready]
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 5.0 [get_ports ser_ready]
-set_output_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports {ser_data* ser_valid ser_last}]
-set_output_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 5.0 [get_ports {ser_data* ser_valid ser_last}]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports ser_ready]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 5.0 [get_ports ser_ready]
+set_output_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {ser_data* ser_valid ser_last}]
+set_output_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 5.0 [get_ports {ser_data* ser_valid ser_last}]
 
 # scan ports take no part in this mode, and half a core period keeps the chain ends timed
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports scan_in*]
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 6.2 [get_ports scan_in*]
-set_output_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 6.2 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports scan_in*]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 6.2 [get_ports scan_in*]
+set_output_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 6.2 [get_ports scan_out*]
 
 # register interface
 set_input_delay -clock aclk -reference_pin [get_pins {registers.s_axi_rdata[9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]

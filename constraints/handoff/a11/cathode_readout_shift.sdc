@@ -3,12 +3,12 @@
 # Port delays count from the clock at the register that -reference_pin names, the one
 # nearest the mean arrival of its clock in every corner. Mean arrivals, midway between
 # early and late:
-#   clk slow 3.063 ns
-#   clk typ 1.727 ns
-#   clk fast 1.144 ns
-#   aclk slow 2.844 ns
-#   aclk typ 1.644 ns
-#   aclk fast 1.102 ns
+#   clk slow 3.082 ns
+#   clk typ 1.738 ns
+#   clk fast 1.151 ns
+#   aclk slow 2.871 ns
+#   aclk typ 1.658 ns
+#   aclk fast 1.111 ns
 
 # clocks
 # the tester drives one 25 MHz shift clock into both clock ports
@@ -41,17 +41,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 set_max_transition 0.5 [current_design]
 
 # scan ports
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports {scan_in* scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 20.0 [get_ports {scan_in* scan_en}]
-set_output_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 20.0 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {scan_in* scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 20.0 [get_ports {scan_in* scan_en}]
+set_output_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 20.0 [get_ports scan_out*]
 
 # functional ports
 # they carry nothing while the chains shift, and half the shift period keeps them timed
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports {fe*_data* fe*_valid tc_* l1a_* ser_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 20.0 [get_ports {fe*_data* fe*_valid tc_* l1a_* ser_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -min 0.0 [get_ports {fe*_req ser_data* ser_valid ser_last}]
-set_output_delay -clock clk -reference_pin [get_pins {history.hit_valid$_DFF_PP0_/CLK}] -max 20.0 [get_ports {fe*_req ser_data* ser_valid ser_last}]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {fe*_data* fe*_valid tc_* l1a_* ser_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 20.0 [get_ports {fe*_data* fe*_valid tc_* l1a_* ser_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {fe*_req ser_data* ser_valid ser_last}]
+set_output_delay -clock clk -reference_pin [get_pins {candidates.unpin_seen[1]$_DFF_PP0_/CLK}] -max 20.0 [get_ports {fe*_req ser_data* ser_valid ser_last}]
 
 set_input_delay -clock aclk -reference_pin [get_pins {registers.s_axi_rdata[9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
 set_input_delay -clock aclk -reference_pin [get_pins {registers.s_axi_rdata[9]$_DFFE_PP0P_/CLK}] -max 20.0 [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]

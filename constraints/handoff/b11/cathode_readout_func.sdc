@@ -3,9 +3,9 @@
 # Port delays count from the clock at the register that -reference_pin names, the one
 # nearest the mean arrival of its clock in every corner. Mean arrivals, midway between
 # early and late:
-#   clk slow 3.061 ns
-#   clk typ 1.726 ns
-#   clk fast 1.143 ns
+#   clk slow 3.081 ns
+#   clk typ 1.738 ns
+#   clk fast 1.150 ns
 #   aclk slow 2.865 ns
 #   aclk typ 1.657 ns
 #   aclk fast 1.110 ns
@@ -39,30 +39,30 @@ set_max_transition 0.5 [current_design]
 # core clock ports
 
 # front ends
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {fe*_data* fe*_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 6.8 [get_ports {fe*_data* fe*_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports fe*_req]
-set_output_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 6.8 [get_ports fe*_req]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {fe*_data* fe*_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 6.8 [get_ports {fe*_data* fe*_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports fe*_req]
+set_output_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 6.8 [get_ports fe*_req]
 
 # track candidates
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports tc_*]
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 5.6 [get_ports tc_*]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports tc_*]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 5.6 [get_ports tc_*]
 
 # accepts
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports l1a_*]
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 6.2 [get_ports l1a_*]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports l1a_*]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 6.2 [get_ports l1a_*]
 
 # serializer
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports ser_ready]
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 5.0 [get_ports ser_ready]
-set_output_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {ser_data* ser_valid ser_last}]
-set_output_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 5.0 [get_ports {ser_data* ser_valid ser_last}]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports ser_ready]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 5.0 [get_ports ser_ready]
+set_output_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {ser_data* ser_valid ser_last}]
+set_output_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 5.0 [get_ports {ser_data* ser_valid ser_last}]
 
 # scan ports take no part in this mode, and half a core period keeps the chain ends timed
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports scan_in*]
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 6.2 [get_ports scan_in*]
-set_output_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 6.2 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports scan_in*]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 6.2 [get_ports scan_in*]
+set_output_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 6.2 [get_ports scan_out*]
 
 # register interface
 set_input_delay -clock aclk -reference_pin [get_pins {registers.s_axi_rdata[9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]

@@ -3,9 +3,9 @@
 # Port delays count from the clock at the register that -reference_pin names, the one
 # nearest the mean arrival of its clock in every corner. Mean arrivals, midway between
 # early and late:
-#   clk slow 3.061 ns
-#   clk typ 1.726 ns
-#   clk fast 1.143 ns
+#   clk slow 3.081 ns
+#   clk typ 1.738 ns
+#   clk fast 1.150 ns
 #   aclk slow 2.865 ns
 #   aclk typ 1.657 ns
 #   aclk fast 1.110 ns
@@ -41,17 +41,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 set_max_transition 0.5 [current_design]
 
 # scan ports
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {scan_in* scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 20.0 [get_ports {scan_in* scan_en}]
-set_output_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 20.0 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_in* scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 20.0 [get_ports {scan_in* scan_en}]
+set_output_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 20.0 [get_ports scan_out*]
 
 # functional ports
 # they carry nothing while the chains shift, and half the shift period keeps them timed
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {fe*_data* fe*_valid tc_* l1a_* ser_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 20.0 [get_ports {fe*_data* fe*_valid tc_* l1a_* ser_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {fe*_req ser_data* ser_valid ser_last}]
-set_output_delay -clock clk -reference_pin [get_pins {registers.counter[14][14]$_DFF_PP0_/CLK}] -max 20.0 [get_ports {fe*_req ser_data* ser_valid ser_last}]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {fe*_data* fe*_valid tc_* l1a_* ser_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 20.0 [get_ports {fe*_data* fe*_valid tc_* l1a_* ser_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {fe*_req ser_data* ser_valid ser_last}]
+set_output_delay -clock clk -reference_pin [get_pins {history.entry_slot[10][9]$_DFFE_PP0P_/CLK}] -max 20.0 [get_ports {fe*_req ser_data* ser_valid ser_last}]
 
 set_input_delay -clock aclk -reference_pin [get_pins {registers.s_axi_rdata[9]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
 set_input_delay -clock aclk -reference_pin [get_pins {registers.s_axi_rdata[9]$_DFFE_PP0P_/CLK}] -max 20.0 [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
