@@ -50,7 +50,7 @@ $(STAMP_DIR)/global_route_$(LAYOUT_VARIANT): flow/pre_global_route.tcl flow/post
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(STAMP_DIR)/global_route_$(LAYOUT_VARIANT)
 	$(ORFS) $(ORFS_KEEP_NETLIST) do-5_1_grt
 
-$(STAMP_DIR)/route_$(LAYOUT_VARIANT): flow/post_route.tcl flow/clock_balance.tcl flow/pin_cuts.tcl flow/backend.mk \
+$(STAMP_DIR)/route_$(LAYOUT_VARIANT): flow/post_route.tcl flow/clock_balance.tcl flow/clock_split.tcl flow/pin_cuts.tcl flow/backend.mk \
   $(RECOVERY_SETTINGS) FORCE
 	$(stamp_content)
 
