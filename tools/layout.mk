@@ -83,8 +83,11 @@ ifneq ($(LAYOUT_BASE),)
 BASE_RESULTS = $(LAYOUT_BUILD)/results/sky130hd/cathode_readout/$(LAYOUT_BASE)
 BASE_HANDOFF = $(CURDIR)/build/handoff/$(LAYOUT_BASE)/cathode_readout.v
 
+# Release 1.0 is built as on its own: the settings that release 1.1 exports
+# must not reach it.
 $(BASE_HANDOFF):
-	$(MAKE) --no-print-directory LAYOUT_VARIANT=$(LAYOUT_BASE) handoff
+	env -u ROUTER_SETTINGS -u RECOVERY_SETUP_ARGS -u ANTENNA_REPAIR_ARGS -u LAYOUT_BASE \
+	  $(MAKE) --no-print-directory LAYOUT_VARIANT=$(LAYOUT_BASE) handoff
 
 $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk: $(BASE_HANDOFF)
 	cp $(LAYOUT_BUILD)/outline_$(LAYOUT_BASE).mk $@
