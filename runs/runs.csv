@@ -47,3 +47,27 @@ signoff_b_2,sign-off failed (drc),0.394,0.000,0.123,0,8,3569026,signoff_ab.rst
 signoff_b_3,sign-off failed (pending row with nothing under it),0.394,0.000,0.123,0,0,3569026,signoff_ab.rst
 signoff_a_5,release sign-off,0.582,0.000,0.058,0,0,3603586,signoff_ab.rst
 signoff_b_4,release sign-off,0.394,0.000,0.123,0,0,3569026,signoff_ab.rst
+recovery_1_a,global route (flow estimate),0.296,0.000,0.145,,,3571937,recovery_ab.rst
+recovery_1_b,global route (flow estimate),0.312,0.000,0.171,,,3561632,recovery_ab.rst
+recovery_2_a,global route (flow estimate),0.21,0.000,0.146,,,3561045,recovery_ab.rst
+recovery_3_a,final layout (flow estimate at global route),0.119,0.000,0.177,,,3589784,recovery_ab.rst
+recovery_3_b,final layout (flow estimate at global route),0.155,0.000,0.134,,,3555406,recovery_ab.rst
+recovery_4_a,final layout (flow estimate at global route),0.155,0.000,0.178,,,3549376,recovery_ab.rst
+recovery_4_b,final layout (flow estimate at global route),0.2,0.000,0.185,,,3558126,recovery_ab.rst
+recovery_5_a,final layout (flow estimate at global route),0.172,0.000,0.158,,,3549635,recovery_ab.rst
+recovery_5_b,final layout (flow estimate at global route),0.175,0.000,0.188,,,3543787,recovery_ab.rst
+recovery_7_a,partial sign-off,0.118,0.000,0.1,,,3551956,recovery_ab.rst
+recovery_7_b,partial sign-off,0.033,0.000,0.045,,,3545984,recovery_ab.rst
+recovery_11_a,final layout (flow estimate at global route),0.281,0.000,0.181,,,3566197,recovery_ab.rst
+recovery_11_b,final layout (flow estimate at global route),0.245,0.000,0.144,,,3537741,recovery_ab.rst
+recovery_12_a,final layout (flow estimate at global route),0.195,0.000,0.151,,,3543858,recovery_ab.rst
+recovery_12_b,final layout (flow estimate at global route),0.157,0.000,0.166,,,3536519,recovery_ab.rst
+recovery_13_a,final layout (flow estimate at global route),0.188,0.000,0.172,,,3540079,recovery_ab.rst
+recovery_13_b,partial sign-off failed (slew and setup),-0.033,-0.033,,,,3532780,recovery_ab.rst
+recovery_14_b,final layout (flow estimate at global route),0.14,0.000,0.177,,,3551841,recovery_ab.rst
+recovery_16_a,final layout (flow estimate at global route),0.149,0.000,0.161,,,3540439,recovery_ab.rst
+recovery_16_b,final layout (flow estimate at global route),0.165,0.000,0.196,,,3554933,recovery_ab.rst
+recovery_17_a,partial sign-off failed (slew and antenna),0.088,0.000,0.088,,,3540685,recovery_ab.rst
+recovery_17_b,partial sign-off failed (slew),0.112,0.000,0.126,,,3533714,recovery_ab.rst
+recovery_19_a,partial sign-off (antenna and slew and slack passed),,,,,,3540927,recovery_ab.rst
+recovery_19_b,partial sign-off (antenna and slew and slack passed),,,,,,3533881,recovery_ab.rst
