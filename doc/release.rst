@@ -1,5 +1,139 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``cathode_readout`` is release 1.0's layout of each outline
+with its repeaters, cell sizes and clock delay cells planned again on the
+final places, as built from commit ``99b8d19`` and judged there. It has
+release 1.0's netlist logic, scan chains, pins and outlines, so the top can
+take its views in place of 1.0's. Sign-off holds each 1.1 layout to the 1.0
+final DEF of the same outline (``[frozen]``: logic, pins, pin order and
+outline). The flow is ``flow/recovery.tcl`` on the 1.0 routed database
+(variants ``a11`` and ``b11``), then 1.0's routing and finishing steps with
+the settings of ``flow/backend.mk`` for 1.1; ``runs/recovery_ab.rst`` gives
+the causes, the changes and every run.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean clone of commit
+``99b8d19``, which took 2 h 39 min. It built release 1.0 of both outlines
+from the RTL to their final layouts, whose DEFs are byte for byte those of
+release 1.0 (md5 ``bf6edd64`` and ``bd4ac7c6``), then release 1.1 of both
+outlines to their hand-off views. All own checks passed on 1.1 of both
+outlines (views, view timing, clock reports at both corners against the 1.1
+targets, scan shift, reset run, floorplan check, final utilization), and so
+did the pin comparison of B 1.1 against A 1.1. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS cathode_readout_a11: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS cathode_readout_b11: 32 passed; not applicable: levels, faults
+   make signoff failed: nothing
+
+The frozen check held both 1.1 layouts to the 1.0 final DEF of the same
+outline, keeping logic, pins, pin order and outline. The record check
+compared the figures with those recorded by partial sign-off runs of the
+recovery_17 layouts at commit ``52f2487``; the release's layouts differ from
+those by the repeaters and antenna repairs of ``418f25f``. Release 1.0 was
+not signed off again.
+
+Targets
+~~~~~~~
+
+The targets of 1.1 stand as goals in ``signoff/cathode_readout_a11.toml``
+and ``signoff/cathode_readout_b11.toml``, or are held by the project's own
+clock report (``CLOCK_INSERTION_TARGET``). Every limit of the specification
+holds unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of 1.1
+     - A
+     - B
+   * - cell area at the end, 5% below 1.0 (A <= 639,900 um2, B <= 615,800 um2)
+     - 611,720 um2 (1.0: 673,622 um2)
+     - 613,109 um2 (1.0: 648,254 um2)
+   * - utilization at the end, B <= 46.5%
+     - 43.52%
+     - 46.46%
+   * - power of the workload, typical corner, below 1.0
+     - 117.1 mW (1.0: 121.1 mW)
+     - 117.2 mW (1.0: 119.9 mW)
+   * - latest ``clk`` sink, slow corner, <= 3.40 ns, on sign-off's
+       extraction, which is also the hand-off extraction
+     - 3.331 ns (1.0: 3.474 ns)
+     - 3.343 ns (1.0: 3.498 ns)
+   * - clock skew, slow corner, <= 0.6 ns
+     - 0.503 ns
+     - 0.587 ns
+   * - setup (slow corner) and hold (fast corner), >= 0 ns
+     - +0.151 ns, +0.087 ns
+     - +0.113 ns, +0.047 ns
+
+Views
+~~~~~
+
+1.1's views are built as 1.0's, with one difference: the SPEF files are
+extracted by sign-off's extractor from the final DEF, with the same rules
+and cut resistances, so the views and sign-off read the same parasitics.
+1.0's were extracted by the layout tool's own extractor, which reads the
+clock spines lighter (``doc/integration.rst``, Clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - outline A, md5
+     - outline B, md5
+   * - ``cathode_readout.gds``
+     - (time-stamped) ``c1622b58``
+     - (time-stamped) ``f7db323a``
+   * - ``cathode_readout.def``
+     - ``3fe93f5ae71ab064f4c252b4fd193e39``
+     - ``ff1e012c402b5a9deeba003eb437f43b``
+   * - ``cathode_readout.lef``
+     - ``60f42189d57927f97a9e82fa602f250c``
+     - ``5b9d9d3f31f8456340738f72cbc1c4a8``
+   * - ``cathode_readout.v``
+     - ``316247cd5fea7b503c0f189373771a35``
+     - ``23c74061854d89a11d74d49090f572f2``
+   * - ``cathode_readout_slow.lib``
+     - ``c102b55930112493c44429c0d24c2883``
+     - ``401702df3f205aa1f7e294fa576fa86b``
+   * - ``cathode_readout_typ.lib``
+     - ``94dabfa2df1ec585063298dcd9355073``
+     - ``792897bf5b14ebfbf61663c27e098700``
+   * - ``cathode_readout_fast.lib``
+     - ``9482ca91e2b5bb3aa7fc7b7ed0c5279e``
+     - ``8f124b03636a63ab64fd72c8114a4fe8``
+   * - ``cathode_readout_slow.spef``
+     - ``2d5707272ed61cbb2561f864a517c08d``
+     - ``70adcab4f3dc6ee8a5cb2e42e9eae0a3``
+   * - ``cathode_readout_typ.spef``
+     - ``c334ad42b53ae1489ea42081a21d08cf``
+     - ``160844f6c97c260b8f4f05a64143161a``
+   * - ``cathode_readout_fast.spef``
+     - ``0b91932f9087bf6559e72356f9ee7ec5``
+     - ``21e3c2fa59aad1f45d69fd223ecf346d``
+   * - ``cathode_readout_func.sdc``
+     - ``3f9c3b6c37fdaa1c0933257d3fc67267``
+     - ``0c6e23c99fe7004be65e3499529f0fdb``
+   * - ``cathode_readout_shift.sdc``
+     - ``f36f48e248abbddff8679bf66e51c383``
+     - ``7b8a0f218440c35145ef5cb41e45b4fd``
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The items of 1.0 below stand for 1.1 too. Release 1.0 itself was not signed
+off again; its layouts were rebuilt as the frozen starts of 1.1.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``cathode_readout`` is the block in both outlines, A and B,
 as built from commit ``d856e3a`` and judged there. The views are not
@@ -10,7 +144,7 @@ Only the hand-off constraints are committed, in
 ones just built.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS="--release -j 12"`` on a clean clone of commit
 ``d856e3a``. It built both outlines from the RTL to GDS and their views, ran
@@ -30,7 +164,7 @@ configuration's name. It also compares the figures with ``runs/signoff.csv``
 ``runs/signoff_ab.rst``; the targets against the results are in the README.
 
 Views
------
+~~~~~
 
 Each outline's folder ``build/handoff/<outline>/`` holds the files below;
 ``doc/integration.rst`` says which step of the top reads which. The
@@ -83,7 +217,7 @@ at which it was written, so its checksum changes with every build.
      - ``aded22590fb75b2fe160f6676248608c``
 
 What was not run, and what stays open
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - No top has read the views. The top's placement and routing against the
   abstract, its timing with the views and its flat timing across the

@@ -185,3 +185,102 @@ Run recovery_10 stopped in routing (a net of a removed delay chain was read
 after it was destroyed), and recovery_15, which also split the twins,
 added 101 trunk buffers and moved the latest sink to 3.46 ns; both were
 dropped.
+
+Result
+------
+
+Release run (``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean checkout of commit ``99b8d19``). Cell area, utilization and the clock figures
+are those of ``make utilization-final`` and ``make clock-reports`` on the
+release's layouts (the same as recovery_19, whose final DEFs the release
+rebuilt byte for byte); the rest is sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A 1.0
+     - A 1.1
+     - B 1.0
+     - B 1.1
+   * - cell area at the end (um2)
+     - 673,622
+     - 611,720 (-9.2%)
+     - 648,254
+     - 613,109 (-5.4%)
+   * - utilization at the end
+     - 44.28%
+     - 43.52%
+     - 46.92%
+     - 46.46%
+   * - latest ``clk`` sink, slow, sign-off's extraction (ns)
+     - 3.474
+     - 3.331
+     - 3.498
+     - 3.343
+   * - ``clk`` skew, slow (ns)
+     - 0.377
+     - 0.503
+     - 0.417
+     - 0.587
+   * - ``clk`` at the fast corner (ns)
+     - 1.130 to 1.308
+     - 1.037 to 1.248
+     - 1.126 to 1.308
+     - 1.028 to 1.237
+   * - setup, slow corner
+     - +0.582 ns
+     - +0.151 ns
+     - +0.394 ns
+     - +0.113 ns
+   * - hold, fast corner
+     - +0.058 ns
+     - +0.087 ns
+     - +0.123 ns
+     - +0.047 ns
+
+.. list-table:: Power of the workload by group, typical corner (sign-off power check)
+   :header-rows: 1
+
+   * - group
+     - A 1.0 (mW)
+     - A 1.1 (mW)
+     - B 1.0 (mW)
+     - B 1.1 (mW)
+   * - clock tree
+     - 23.10
+     - 20.83
+     - 23.16
+     - 20.87
+   * - registers
+     - 29.36
+     - 29.43
+     - 29.45
+     - 29.44
+   * - combinational logic
+     - 13.95
+     - 12.12
+     - 12.53
+     - 12.17
+   * - SRAMs
+     - 54.71
+     - 54.71
+     - 54.71
+     - 54.71
+   * - total
+     - 121.12
+     - 117.09
+     - 119.86
+     - 117.20
+
+The clock tree's power fell with its leaf buffers and taps, most of which
+are now ``clkbuf_8`` or ``clkbuf_4`` in place of ``clkbuf_16``, and with
+fewer delay cells; the combinational logic's with the repeaters. The SRAMs'
+power is that of their typical view and the configuration's 5 mW each, and
+did not change.
+
+Not done: the slew repair keeps its 10% margin, and the hold repair its
+0.2 ns margin, since both covered differences between the flow's estimates
+and sign-off in 1.0. B's clock skew (0.587 ns) is close to its limit,
+because the delay cells are chosen from a table of four sizes with a
+tolerance of 0.1 ns on the flow's extraction, which reads the clock lighter
+than sign-off's.

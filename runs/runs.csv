@@ -71,3 +71,5 @@ recovery_17_a,partial sign-off failed (slew and antenna),0.088,0.000,0.088,,,354
 recovery_17_b,partial sign-off failed (slew),0.112,0.000,0.126,,,3533714,recovery_ab.rst
 recovery_19_a,partial sign-off (antenna and slew and slack passed),,,,,,3540927,recovery_ab.rst
 recovery_19_b,partial sign-off (antenna and slew and slack passed),,,,,,3533881,recovery_ab.rst
+signoff_a11_1,release sign-off,0.150,0.000,0.087,0,0,3540927,signoff_ab.rst
+signoff_b11_1,release sign-off,0.113,0.000,0.047,0,0,3533881,signoff_ab.rst

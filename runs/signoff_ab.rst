@@ -234,3 +234,42 @@ corner, read by ``make clock-report`` with ``CLOCK_REPORT_SPEF`` set to the
 run's ``parasitics/ss_100C_1v60.spef``: A 3.096 to 3.474 ns (skew 0.377 ns),
 B 3.081 to 3.498 ns (skew 0.417 ns), within the 3.5 ns limit by 26 ps and
 2 ps. At the fast corner A reads 1.130 to 1.308 ns and B 1.126 to 1.308 ns.
+
+Release 1.1 run
+---------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean clone of commit
+``99b8d19`` (2 h 39 min). It built release 1.0 of both outlines, whose final
+DEFs were byte for byte those of release 1.0 (A ``bf6edd64``, B
+``bd4ac7c6``), and release 1.1 of both from them; the final DEFs of 1.1
+equal those of run recovery_19 (``runs/recovery_ab.rst``). Every own check
+passed on 1.1 of both outlines, and the pin comparison passed. The release
+run signed off only the 1.1 configurations, whose figures were recorded by
+partial ``--record`` runs at ``52f2487``::
+
+    signoff 1.6d: cathode_readout_a11 (block, sky130hd)
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  power        4 of 4 items passed, 530 s
+    PASS  frozen       4 of 4 items passed, 684 s
+    PASS  electrical   19 of 19 items passed, 707 s
+    PASS  slack        42 of 42 items passed, 722 s
+    PASS  clocks       16 of 16 items passed, 1050 s
+    PASS  lvs          10 of 10 items passed, 2621 s
+    PASS  drc          3 of 3 items passed, 4270 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cathode_readout_a11: 32 passed; not applicable: levels, faults
+
+    signoff 1.6d: cathode_readout_b11 (block, sky130hd)
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 490 s
+    PASS  slack        42 of 42 items passed, 497 s
+    PASS  power        4 of 4 items passed, 535 s
+    PASS  frozen       4 of 4 items passed, 675 s
+    PASS  clocks       16 of 16 items passed, 727 s
+    PASS  lvs          10 of 10 items passed, 2122 s
+    PASS  drc          3 of 3 items passed, 3810 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cathode_readout_b11: 32 passed; not applicable: levels, faults
+    make signoff failed: nothing
