@@ -89,9 +89,17 @@ Ports
 -----
 
 All ports are active high unless the name ends in ``_n`` or ``n``. Every
-output comes from a register. Every input is captured by a register at the
-pin, except ``ser_ready``, ``s_axi_bready`` and ``s_axi_rready``, which act on
-the output stage in the cycle they are sampled.
+output comes from a register. The core's inputs ``feN_data``, ``feN_valid``,
+``tc_*`` and ``l1a_*`` are captured by a register at the pin, and
+``ser_ready`` acts on the output stage in the cycle it is sampled. Every
+AXI4-Lite input passes logic in the AXI front before its first register:
+
+- ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` decide the ready
+  outputs and the start of an access,
+- ``s_axi_awaddr``, ``s_axi_araddr``, ``s_axi_wdata`` and ``s_axi_wstrb`` pass
+  the select of the access register,
+- ``s_axi_bready`` and ``s_axi_rready`` end the response in the cycle they are
+  sampled.
 
 .. list-table::
    :header-rows: 1
@@ -344,9 +352,20 @@ compared with the current ``HISTORY_TIMEOUT``, so a new value applies to the
 entries already in the history as well. It expires at the end of
 the first cycle in which it has been live for ``HISTORY_TIMEOUT`` cycles, so
 with 0 or 1 it is live for one cycle only. ``HISTORY_TIMEOUT`` takes 0 to 4095.
-Because entries never live past 4095 + ``HISTORY_DEPTH`` cycles, well under
-half the 4096 bunch-crossing wrap (8192 cycles), the window compare modulo
-4096 is never ambiguous.
+
+An entry is live for at most 4095 + ``HISTORY_DEPTH`` cycles (4179), or about
+2090 crossings of the bunch clock. The window compare uses only the two
+crossing numbers, modulo 4096 (see Accepts), and relates neither to time. An
+entry whose crossing number falls in the window only after a whole wrap
+therefore hits as well. Its crossing lies 4096 - ``WINDOW_AFTER`` to 4096 +
+``WINDOW_BEFORE`` crossings before the accept's, or 4096 - ``WINDOW_BEFORE``
+to 4096 + ``WINDOW_AFTER`` after it, so at least 3841 (4096 - 255) from it.
+No such entry is live while the candidates' crossing numbers follow the bunch
+clock with a fixed delay and the accepts' with a delay that is no shorter and
+less than 3841 crossings longer. A live entry's crossing then lies at most
+about 2090 crossings before the accept's and less than 3841 after it. The
+block does not check the crossing numbers, so sources that break this can get
+an aliased hit.
 
 Accepts
 -------
@@ -594,8 +613,13 @@ not listed.
      - slots of lane N closed by an error
 
 Counters are 32 bits and wrap. Each counts its event within six cycles of the
-port transfer that causes it. A write loads the written bytes. A write and an
-increment of the same counter in one cycle give the written value; the
+port transfer that causes it. A count that idle cycles cause instead is made
+at the third edge after the one that samples the deciding idle cycle. For a
+complete event that is the ``FE_EVENT_GAP``-th idle cycle after the last word,
+so ``LANE_EVENTS`` changes at the seventh edge after the one that samples the
+last word. For a slot closed by a timeout it is the idle cycle at which the
+timeout acts (see Front-end ports). A write loads the written bytes. A write
+and an increment of the same counter in one cycle give the written value; the
 increment is lost. A configuration write takes effect for candidates and
 accepts captured at least three cycles after the cycle in which it is
 performed in the ``clk`` domain; one captured earlier may see either value.
@@ -629,11 +653,18 @@ words, candidates and accepts are ignored. The AXI front samples ``rst_n``
 with one ``aclk`` register, so ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are raised at no ``aclk`` edge after the first at which
 ``rst_n`` is sampled low. An access whose handshake completes at the next
-edge, or that is pending, is answered with ``SLVERR`` (read data 0). The first edge at which the
-core takes an input again is the fourth rising edge of ``clk`` at which
-``rst_n`` is sampled high. While ``aresetn`` is low every AXI output is low;
-the AXI front takes an access again from the third ``aclk`` edge at which
-``aresetn`` is sampled high.
+edge, or that is pending, is answered with ``SLVERR`` (read data 0). The
+first edge at which the core takes an input again is the fourth rising edge of
+``clk`` at which ``rst_n`` is sampled high. While ``aresetn`` is low every AXI
+output is low; the AXI front takes an access again from the third ``aclk``
+edge at which ``aresetn`` is sampled high.
+
+No transfer reaches logic that is in reset. The core's ports take nothing
+while ``rst_n`` holds the core in reset, and no AXI handshake completes while
+``aresetn`` holds the AXI front in reset. The AXI ports belong to the AXI
+front, so a handshake on them can still complete while only the core is in
+reset. The front then answers that access itself with ``SLVERR`` and never
+passes it to the core, whose end of the handshake ``rst_n`` holds in reset.
 
 A reset of one domain alone never creates or repeats an access:
 

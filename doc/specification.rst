@@ -69,8 +69,8 @@ Each unit is one module in one file under ``rtl/``.
      - 16
      - one flop of the core reset's release for each unit, with test bypass
 
-``HISTORY_DEPTH`` is the only size parameter. It is set at the first synthesis
-so that the block comes nearest 38,000 cells (see ``runs/``).
+``HISTORY_DEPTH`` is the only size parameter. It is 84, the depth at which
+the synthesized block comes nearest 38,000 cells (see ``runs/``).
 
 Slot states
 -----------
@@ -329,33 +329,40 @@ carry (1.65% of the row area, measured on a trial core), for 42% at the start.
 
    * - item
      - value
-   * - standard cells after the scan swap (``HISTORY_DEPTH`` 88)
-     - 476,388 um2
+   * - standard cells after the scan swap (``HISTORY_DEPTH`` 84)
+     - 486,366 um2
    * - macros (ten of 683.1 by 416.54 um)
      - 2,845,385 um2
-   * - core, (cells + macros less their tap share) / (0.42 - 0.0165)
-     - 2009.74 by 4036.48 um (8.11 mm2)
-   * - die, 2:1 with the long side on the west
-     - 2029.98 by 4059.96 um
-   * - outline B's east strip, a tenth of the core less the macros over the
-       core height
-     - 130.64 um
+   * - core of A, (cells + macros less their tap share) / (0.42 - 0.0165),
+       in whole sites and rows
+     - 2012.96 by 4041.92 um (8.14 mm2)
+   * - die of A, 2:1 with the long side on the west
+     - 2033.20 by 4066.40 um
+   * - outline B's east strip, a tenth of A's core less the macros over the
+       core height, in whole sites
+     - 131.10 um
+   * - core of B
+     - 1881.86 by 4041.92 um
+   * - die of B
+     - 1902.10 by 4066.40 um
    * - outline A at the start
      - 42.0%
    * - outline B at the start
-     - 44.9%
+     - 44.8%
 
-Outline B must end within 47%, so its cells may grow from 476,388 um2 to about
-641,000 um2 (35%) through placement, the tree and repair.
+The die and core figures are those of both final layouts of release 1.1.
+Outline B must end within 47%, so with taps at 1.65% of its row area its
+cells may grow from 486,366 um2 to about 651,000 um2 (34%) through placement,
+the tree and repair.
 
 The macros stand in two columns of five, one row per group with group 0 at
 the south, on a 558.9 um pitch. The low halves form the west column in R0 and
 the high halves the east column in MY, so every read port faces the 100 um
 read spine between the columns and every write port faces outward. The
-columns are centred in outline B's core, which leaves about 196 um for the
-lanes on the west and 324 um on the east in outline A. Each macro's top edge
-lies 0.8 um above a multiple of the 6.9 um routing grid. The channel between
-groups 2 and 3 is at mid-height, where ``clk`` enters.
+columns are centred in outline B's core, which leaves about 208 um for the
+lanes on the west, and 339 um on the east in outline A (208 um in B). Each
+macro's top edge lies 0.8 um above a multiple of the 6.9 um routing grid. The
+channel between groups 2 and 3 is at mid-height, where ``clk`` enters.
 
 .. list-table::
    :header-rows: 1
