@@ -47,6 +47,8 @@ $(STAMP_DIR)/global_route_$(LAYOUT_VARIANT): flow/pre_global_route.tcl flow/post
   flow/scan_enable_repair.tcl $(RECOVERY_SETTINGS) FORCE
 	$(stamp_content)
 
+# release 1.2 routes its spares as an ECO of release 1.1 (tools/layout.mk)
+ifeq ($(SPARE_BASE),)
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(STAMP_DIR)/global_route_$(LAYOUT_VARIANT)
 	$(ORFS) $(ORFS_KEEP_NETLIST) do-5_1_grt
 
@@ -56,6 +58,7 @@ $(STAMP_DIR)/route_$(LAYOUT_VARIANT): flow/post_route.tcl flow/clock_balance.tcl
 
 $(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(STAMP_DIR)/route_$(LAYOUT_VARIANT) $(HIDDEN_CUTS)
 	$(ORFS) $(ORFS_KEEP_NETLIST) do-5_2_route
+endif
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_2_route.odb
 	$(ORFS) $(ORFS_KEEP_NETLIST) do-5_3_fillcell do-5_route do-5_route.sdc

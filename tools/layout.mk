@@ -23,8 +23,11 @@ export ROUTER_SETTINGS ?= $(CURDIR)/tools/router_b.tcl
 endif
 
 # a11 and b11 are release 1.1 of outlines A and B, made from release 1.0's
-# routed database of the same outline (flow/recovery.tcl)
-LAYOUT_BASE = $(patsubst %11,%,$(filter a11 b11,$(LAYOUT_VARIANT)))
+# routed database of the same outline (flow/recovery.tcl); a12 and b12 are
+# release 1.2, release 1.1's routed database with spare clusters
+# (flow/spares.tcl)
+SPARE_BASE = $(patsubst %12,%11,$(filter a12 b12,$(LAYOUT_VARIANT)))
+LAYOUT_BASE = $(or $(SPARE_BASE),$(patsubst %11,%,$(filter a11 b11,$(LAYOUT_VARIANT))))
 export LAYOUT_BASE
 ifneq ($(LAYOUT_BASE),)
 export ROUTER_SETTINGS = $(CURDIR)/tools/router_recovery.tcl
@@ -79,7 +82,34 @@ outline: $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk
 A_RESULTS = $(LAYOUT_BUILD)/results/sky130hd/cathode_readout/a
 A_HANDOFF = $(CURDIR)/build/handoff/a/cathode_readout.v
 
-ifneq ($(LAYOUT_BASE),)
+ifneq ($(SPARE_BASE),)
+BASE_RESULTS = $(LAYOUT_BUILD)/results/sky130hd/cathode_readout/$(SPARE_BASE)
+BASE_VIEWS = $(CURDIR)/build/handoff/$(SPARE_BASE)
+BASE_SPEFS = $(BASE_VIEWS)/cathode_readout_slow.spef $(BASE_VIEWS)/cathode_readout_fast.spef
+
+# The trim of the clock reads the base's wires as sign-off extracts them,
+# which its hand-off views hold.
+$(BASE_SPEFS) &:
+	$(MAKE) --no-print-directory LAYOUT_VARIANT=$(SPARE_BASE) $(BASE_SPEFS)
+
+$(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk: $(BASE_SPEFS)
+	cp $(LAYOUT_BUILD)/outline_$(SPARE_BASE).mk $@
+
+$(STAMP_DIR)/spares_$(LAYOUT_VARIANT): flow/spares.tcl flow/plan.tcl flow/pin_cuts.tcl $(ROUTER_SETTINGS) $(RECOVERY_SETTINGS) \
+  flow/config.mk flow/backend.mk FORCE
+	$(stamp_content)
+
+$(LAYOUT_RESULTS)/5_2_route.odb: $(BASE_SPEFS) $(LAYOUT_BUILD)/outline_$(LAYOUT_VARIANT).mk $(STAMP_DIR)/spares_$(LAYOUT_VARIANT) \
+  $(HIDDEN_CUTS) | layout-views
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(BASE_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/base_route.odb
+	cp $(BASE_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/base_route.sdc
+	cp $(BASE_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/5_1_grt.sdc
+	cp $(BASE_RESULTS)/route.guide $(LAYOUT_RESULTS)/base_route.guide
+	SPARE_BASE_SPEF_slow=$(word 1,$(BASE_SPEFS)) SPARE_BASE_SPEF_fast=$(word 2,$(BASE_SPEFS)) \
+	  SPARE_BASE_GUIDES=$(LAYOUT_RESULTS)/base_route.guide \
+	  $(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=5_2_spares
+else ifneq ($(LAYOUT_BASE),)
 BASE_RESULTS = $(LAYOUT_BUILD)/results/sky130hd/cathode_readout/$(LAYOUT_BASE)
 BASE_HANDOFF = $(CURDIR)/build/handoff/$(LAYOUT_BASE)/cathode_readout.v
 
@@ -178,8 +208,9 @@ endif
 place-report:
 	$(ORFS) $(ORFS_KEEP_NETLIST) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
-# checks and picture read the placed DEF in OpenROAD
-LAYOUT_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+# checks and picture read the placed DEF in OpenROAD, or the final one of
+# release 1.2, which is placed as an ECO
+LAYOUT_DEF ?= $(if $(SPARE_BASE),$(CURDIR)/build/handoff/$(LAYOUT_VARIANT)/cathode_readout.def,$(LAYOUT_RESULTS)/3_place.def)
 PLACED_NETLIST := $(LAYOUT_RESULTS)/3_place.v
 
 place-check:
