@@ -12,6 +12,7 @@ include tools/layout.mk
 include tools/backend.mk
 include tools/sim.mk
 include tools/views.mk
+include tools/eco.mk
 
 .PHONY: clock-reports all lint bench mutants mutant-proofs model early check equivalence-placed layout-image ci signoff \
   utilization-final layout-image-final pin-compare
@@ -98,20 +99,20 @@ layout-image-final: handoff
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-# Release 1.1 of both outlines from one checkout (OUTLINES="a b" is release
-# 1.0): each is built to its hand-off views, runs
+# Release 1.2 of both outlines from one checkout (OUTLINES="a11 b11" is
+# release 1.1, "a b" release 1.0): each is built to its hand-off views, runs
 # the project's own checks (clock insertion and skew, the scan shift, the
 # four-state reset run, utilization at the start and at the end, the floorplan
 # check, the abstract and the timing views) and the whole sign-off command;
 # then B's pins are compared with A's. Every step runs, and the target fails
 # if any of them did.
 SIGNOFF_FLAGS ?=
-OUTLINES ?= a11 b11
+OUTLINES ?= a12 b12
 OWN_CHECKS = views view-check view-timing-check clock-reports scan-shift reset-states place-check utilization-final
 
 # insertion delay and skew at each corner, on the extraction that sign-off
 # makes (the kit's maximum RC at the slow corner, minimum at the fast one);
-# release 1.1 holds the latest sink to 3.40 ns
+# releases 1.1 and 1.2 hold the latest sink to 3.40 ns
 export CLOCK_INSERTION_TARGET = $(if $(LAYOUT_BASE),3.40)
 clock-reports: views
 	@failed=""; for corner in slow fast; do \
@@ -134,6 +135,16 @@ signoff:
 	    || failed="$$failed signoff-$$outline"; \
 	done; \
 	echo "make signoff failed:$${failed:- nothing}"; [ -z "$$failed" ]
+
+# The spare map of release 1.2 goes with the views: every spare cell, its
+# place, its unit region and a flop's clock net.
+ifneq ($(SPARE_BASE),)
+SPARE_MAP = $(HANDOFF_DIR)/cathode_readout_spares.csv
+views: $(SPARE_MAP)
+
+$(SPARE_MAP): $(HANDOFF_NETLIST) scripts/spare_map.py
+	python3 scripts/spare_map.py $(HANDOFF_DEF) $@
+endif
 
 utilization-final: handoff
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(HANDOFF_DEF)

@@ -37,3 +37,18 @@ export ROUTE_ANTENNA_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 endif
+
+# release 1.2 (variants a12 and b12): spare clusters and the clock trim
+ifneq ($(filter a12 b12,$(FLOW_VARIANT)),)
+export CLOCK_LEAF_SLEW = 0.2
+export SPARE_SKEW_AIM = 0.52
+export SPARE_TRIM_DELAY_CELL = sky130_fd_sc_hd__clkbuf_16
+export SPARE_TRIM_DELAY_SIZES = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+export SPARE_TRIM_MARGIN = 0.02
+export SPARE_CLUSTERS = 40
+export SPARE_BIN = 20
+export SPARE_REACH = 60
+export SPARE_CLOCK_SLEW = 0.21
+export SPARE_CLOCK_REACH = 60
+endif
