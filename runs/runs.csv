@@ -73,3 +73,7 @@ recovery_19_a,partial sign-off (antenna and slew and slack passed),,,,,,3540927,
 recovery_19_b,partial sign-off (antenna and slew and slack passed),,,,,,3533881,recovery_ab.rst
 signoff_a11_1,release sign-off,0.150,0.000,0.087,0,0,3540927,signoff_ab.rst
 signoff_b11_1,release sign-off,0.113,0.000,0.047,0,0,3533881,signoff_ab.rst
+spares_4_a,whole sign-off failed (clock slew),0.151,0.000,0.088,0,0,3544781,spares_ab.rst
+spares_4_b,partial sign-off failed (clock slew),0.120,0.000,0.047,0,,3537793,spares_ab.rst
+spares_5_a,partial sign-off (--record),0.150,0.000,0.087,0,,3544756,spares_ab.rst
+spares_5_b,partial sign-off (--record),0.120,0.000,0.047,0,,3537767,spares_ab.rst
