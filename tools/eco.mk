@@ -25,7 +25,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(ECO_FLOW) -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT) \
   SDC_FILE=$(LAYOUT_SDC) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(ECO_THREADS)
 
-.PHONY: eco-rehearsal eco-synth eco-mapping eco-route eco-final eco-compare eco-equivalence
+.PHONY: eco-rehearsal eco-synth eco-mapping eco-route eco-final eco-compare eco-equivalence eco-splice eco-splice-equivalence
 
 # Patched RTL, synthesized as the project synthesizes. The copy's design
 # description names the patched RTL for the sign-off of the rehearsal.
@@ -91,6 +91,23 @@ eco-compare: $(ECO_RESULTS)/6_final.gds
 	    $$log $$(basename $$(dirname $$log)); \
 	done
 
+# The synthesized netlist with the changed logic spliced in, as the metal
+# change has it, and its equivalence with the patched RTL. Sign-off's equiv
+# compares the layout with this netlist: against the patched RTL synthesized
+# anew, the CRC's restructured XOR trees left one register undecided.
+ECO_SPLICED = $(ECO_WORK)/spliced/cathode_readout.v
+
+$(ECO_SPLICED): $(SYNTH_NETLIST) $(ECO_LOGIC) $(ECO_DIR)/taps.txt $(ECO_DIR)/splice_synth.py
+	mkdir -p $(dir $@)
+	python3 $(ECO_DIR)/splice_synth.py $(SYNTH_NETLIST) $(ECO_LOGIC) $(ECO_DIR)/taps.txt $@
+
+eco-splice: $(ECO_SPLICED)
+
+eco-splice-equivalence: $(ECO_SPLICED) $(ECO_SYNTH)
+	$(MAKE) --no-print-directory equivalence -o $(ECO_COPY)/build/synth/./cathode_readout.v \
+	  EQUIVALENCE_NETLIST=$(ECO_SPLICED) SYNTH_DIR=$(ECO_COPY)/build/synth/. EQCHECK_DIR=$(ECO_WORK)/eqcheck_spliced \
+	  RTL_FILES="$(addprefix $(ECO_COPY)/,$(RTL_FILES))"
+
 # The final netlist of the variant against the patched RTL, as make
 # equivalence proves a netlist, in the scratch copy. The synthesis folder is
 # named with a trailing /. so that the synthesis rule of the make called
@@ -102,4 +119,4 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)
 	  EQUIVALENCE_NETLIST=$(ECO_RESULTS)/6_final.v SYNTH_DIR=$(ECO_COPY)/build/synth/. EQCHECK_DIR=$(ECO_EQCHECK) \
 	  RTL_FILES="$(addprefix $(ECO_COPY)/,$(RTL_FILES))"
 
-eco-rehearsal: eco-synth eco-compare eco-equivalence
+eco-rehearsal: eco-synth eco-compare eco-equivalence eco-splice-equivalence
