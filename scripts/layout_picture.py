@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw a placed DEF as a small PNG, cells coloured by the unit they belong to."""
+"""Draw a placed DEF as a small PNG, cells coloured by the unit they belong to
+and spare cells marked in black."""
 
 import re
 import struct
@@ -19,6 +20,9 @@ MACRO_COLOUR = (215, 215, 215)
 OTHER_COLOUR = (150, 150, 150)
 BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
+SPARE_COLOUR = (0, 0, 0)
+# spare cells are a few pixels at most, so each is marked by a square
+SPARE_MARK_UM = 24.0
 
 
 def read_sizes(lef_paths):
@@ -83,6 +87,7 @@ def main():
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     placed = re.compile(r"^\s*- (\S+) (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.M | re.S)
     drawn = 0
+    spares = []
     for entry in components.split(";"):
         match = placed.search(entry)
         if not match:
@@ -97,15 +102,22 @@ def main():
         colour = MACRO_COLOUR if master.startswith("sky130_sram") else colour_of(instance.replace("\\", ""))
         fill(x, y, x + width, y + height, colour)
         drawn += 1
+        if instance.startswith("spare_"):
+            spares.append((x + width / 2, y + height / 2))
     if drawn == 0:
         sys.exit("layout_picture: no placed component found in " + def_path)
+
+    for x, y in spares:
+        half = SPARE_MARK_UM / 2
+        fill(x - half, y - half, x + half, y + half, SPARE_COLOUR)
 
     fill(0, 0, die_width, 0.5 / scale, OUTLINE)
     fill(0, die_height - 0.5 / scale, die_width, die_height, OUTLINE)
     fill(0, 0, 0.5 / scale, die_height, OUTLINE)
     fill(die_width - 0.5 / scale, 0, die_width, die_height, OUTLINE)
     write_png(png_path, width_px, height_px, pixels)
-    print(f"layout_picture: {drawn} components drawn into {png_path} ({width_px} x {height_px})")
+    print(f"layout_picture: {drawn} components, {len(spares)} of them spares, drawn into {png_path} "
+          f"({width_px} x {height_px})")
 
 
 if __name__ == "__main__":

@@ -7,7 +7,10 @@ related_clocks = [["clk", "aclk"]]
 eco_work = "/var/cache/crb-eco-work"
 
 [files]
-synth = "$eco_work/patched/build/synth/cathode_readout.v"
+# the synthesized netlist with the change's own synthesis spliced in, as the
+# metal change has it (make eco-splice), which make eco-splice-equivalence
+# proves equal to the patched RTL
+synth = "$eco_work/spliced/cathode_readout.v"
 def = "$eco_work/flow/results/sky130hd/cathode_readout/a12eco/6_final.def"
 gds = "$eco_work/flow/results/sky130hd/cathode_readout/a12eco/6_final.gds"
 
