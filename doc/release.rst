@@ -1,6 +1,160 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``cathode_readout`` is release 1.1's layout of each outline
+with 40 clusters of spare cells placed in free sites where each unit's logic
+is, tied off and routed as an ECO with every other wire held, and with B's
+earliest clock branches lifted on sign-off's extraction. It was built from
+commit ``62536ca`` and judged there. It has release 1.1's netlist logic,
+scan chains, pins and outlines, so the top can take its views in place of
+1.1's, and the views gain the spare map. Sign-off holds each 1.2 layout to
+the 1.1 final DEF of the same outline (``[frozen]``: logic, pins, pin order
+and outline, the cells named ``spare_*`` excepted). The flow is
+``flow/spares.tcl`` on the 1.1 routed database (variants ``a12`` and
+``b12``), then the flow's fill, final report and GDS steps;
+``runs/spares_ab.rst`` gives the spare set, the trim and every run, and
+``doc/integration.rst`` the spare cells and how a metal-only fix uses them.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean clone of commit
+``62536ca``, which took 2 h 49 min. It built releases 1.0 and 1.1 of both
+outlines from the RTL to their final layouts, whose DEFs are byte for byte
+those of their release runs (A 1.0 ``bf6edd64``, B 1.0 ``bd4ac7c6``, A 1.1
+``3fe93f5a``, B 1.1 ``ff1e012c``), then
+release 1.2 of both outlines to their hand-off views and spare maps. All own
+checks passed on 1.2 of both outlines (views, view timing, clock reports at
+both corners against the 1.2 targets, scan shift, reset run, floorplan
+check, final utilization), and so did the pin comparison of B 1.2 against
+A 1.2. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS cathode_readout_a12: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS cathode_readout_b12: 32 passed; not applicable: levels, faults
+   make signoff failed: nothing
+
+The frozen check held both 1.2 layouts to the 1.1 final DEF of the same
+outline, keeping logic, pins, pin order and outline, with the cells named
+``spare_*`` excepted. The record check compared the figures with those
+recorded by partial sign-off runs of the spares_5 layouts at commit
+``4cced3c``, whose final DEFs the release run rebuilt byte for byte (A
+``cb0f5511``, B ``1dd6c59d``). Releases 1.0 and 1.1 were not signed off again.
+
+Targets
+~~~~~~~
+
+The targets of 1.2 stand as goals in ``signoff/cathode_readout_a12.toml``
+and ``signoff/cathode_readout_b12.toml`` (cell area, power, clock skew, and
+B's utilization), or are held by the project's own clock report
+(``CLOCK_INSERTION_TARGET``). Every limit of the specification holds
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of 1.2
+     - A
+     - B
+   * - spare gates at least 1% of the synthesized cells (381), at least 24
+       spare flops, 2,500 to 5,000 um2
+     - 440 gates, 39 flops, 3,829 um2
+     - 440 gates, 39 flops, 3,829 um2
+   * - cell area at the end, spares counted (A <= 616,800 um2, B <= 618,100
+       um2)
+     - 615,549 um2 (1.1: 611,720 um2)
+     - 616,995 um2 (1.1: 613,109 um2)
+   * - utilization at the end, taps and spares counted, B <= 46.9%
+     - 43.57%
+     - 46.51%
+   * - power of the workload, typical corner, <= 118.5 mW
+     - 117.3 mW (1.1: 117.1 mW)
+     - 117.4 mW (1.1: 117.2 mW)
+   * - latest ``clk`` sink, slow corner, sign-off's extraction, <= 3.40 ns
+     - 3.332 ns
+     - 3.343 ns
+   * - clock skew, slow corner, <= 0.55 ns
+     - 0.505 ns (1.1: 0.503 ns)
+     - 0.511 ns (1.1: 0.588 ns)
+   * - setup (slow corner) and hold (fast corner), >= 0 ns
+     - +0.150 ns, +0.087 ns
+     - +0.120 ns, +0.047 ns
+
+Views
+~~~~~
+
+1.2's views are built as 1.1's, and ``make views`` adds the spare map
+``cathode_readout_spares.csv`` (``scripts/spare_map.py``).
+
+The GDS stream and the SPEF files carry the time at which they were written,
+so their checksums change with every build; the bodies of the SPEF files
+were byte for byte those of the spares_5 build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - outline A, md5
+     - outline B, md5
+   * - ``cathode_readout.gds``
+     - (time-stamped) ``46969f3b``
+     - (time-stamped) ``7e41a6a4``
+   * - ``cathode_readout.def``
+     - ``cb0f551141a709b1f3ce2f0f69da37d4``
+     - ``1dd6c59d797f2888a92c6f8fcbf76a0a``
+   * - ``cathode_readout.lef``
+     - ``60f42189d57927f97a9e82fa602f250c``
+     - ``5b9d9d3f31f8456340738f72cbc1c4a8``
+   * - ``cathode_readout.v``
+     - ``5d5b090c9bd748c7471332b226739225``
+     - ``80bac1f58877174c9d280f308d73a09d``
+   * - ``cathode_readout_slow.lib``
+     - ``fdd06b62a0a18d06d2f59d8368f183ea``
+     - ``74e3e56826f8844dfb6f6b81f00cc70b``
+   * - ``cathode_readout_typ.lib``
+     - ``1c8262dd70400cc9515e9c5cf7757915``
+     - ``95d93526e7507e58a9d1de651812f6c5``
+   * - ``cathode_readout_fast.lib``
+     - ``62f17459ada409aae986cb597179afe7``
+     - ``232c480fac7dac91bf311daec74b27ee``
+   * - ``cathode_readout_slow.spef``
+     - (time-stamped) ``49b9f36c``
+     - (time-stamped) ``cede0069``
+   * - ``cathode_readout_typ.spef``
+     - (time-stamped) ``667b11aa``
+     - (time-stamped) ``0f59d694``
+   * - ``cathode_readout_fast.spef``
+     - (time-stamped) ``9c01f3f9``
+     - (time-stamped) ``e593e224``
+   * - ``cathode_readout_func.sdc``
+     - ``442c2e2d772dd0251b74170e9de22001``
+     - ``6f788898a9cd829f7cecaf4741bad485``
+   * - ``cathode_readout_shift.sdc``
+     - ``c64b16d37468a5f717040a48f9273610``
+     - ``f1eeb7baa7f67cc51d06ce7bc22ca633``
+   * - ``cathode_readout_spares.csv``
+     - ``bfce25bf313e0be0b3cdb22806309d00``
+     - ``2097174a2fdd3647ae941e70cdc3daf9``
+
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The items of 1.0 below stand for 1.2 too. Releases 1.0 and 1.1 were not
+signed off again; their layouts were rebuilt as the starts of 1.2.
+
+- The spare flops are on no scan chain, so a flop taken into use by a
+  metal-only fix is not scanned. The read spine's cluster has no flop.
+- The rehearsal of a metal-only fix on A 1.2 (``runs/eco_rehearsal.rst``)
+  is not shipped. Its sign-off ran the logic, timing, layout and decks
+  groups on a scratch copy with the patch; the function group was not run
+  on the patched RTL, and the testbench does not check the rehearsal's new
+  flag.
+
 Release 1.1
 -----------
 
@@ -215,6 +369,117 @@ at which it was written, so its checksum changes with every build.
    * - ``cathode_readout_shift.sdc``
      - ``685a033f4e97827419c73faa7dae2560``
      - ``aded22590fb75b2fe160f6676248608c``
+
+Figures
+~~~~~~~
+
+The figures of release 1.0's release run at commit ``d856e3a``, against the
+limits of the specification and the targets that held then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - A 1.0
+     - B 1.0
+     - run
+   * - accept latency, five-group frame, accept rate
+     - 8 cycles, 730 cycles, 100 kHz
+     - 7 cycles, 723 cycles, 111 kHz
+     - (same RTL)
+     - sign-off bench, ``test=workload``
+   * - size
+     - about 38,000 cells (the locked limits allow up to 76,000)
+     - 38,104 cells (``HISTORY_DEPTH`` 84)
+     - (same netlist)
+     - ``make synth`` (``runs/synthesis_size.rst``)
+   * - die area
+     - 8,268,000 um2 (A), 7,735,000 um2 (B)
+     - 8,267,804 um2
+     - 7,734,699 um2
+     - ``flow/floorplan.tcl``, sign-off frozen check
+   * - cell area at the end
+     - no target
+     - 673,622 um2
+     - 648,254 um2
+     - sign-off placement check
+   * - utilization at the end, taps counted
+     - 47% (B)
+     - 44.28%
+     - 46.92%
+     - ``make utilization-final``
+   * - power of the workload, typical corner
+     - no target
+     - 121.1 mW
+     - 119.9 mW
+     - sign-off power check
+   * - setup, slow corner, 5% OCV, 0.37 ns uncertainty
+     - 0 ns
+     - +0.582 ns
+     - +0.394 ns
+     - sign-off slack check
+   * - hold, fast corner
+     - 0 ns
+     - +0.058 ns
+     - +0.123 ns
+     - sign-off slack check
+   * - latest ``clk`` sink, slow corner, on sign-off's extraction
+     - 3.5 ns
+     - 3.474 ns
+     - 3.498 ns
+     - ``make clock-report`` on sign-off's SPEF
+   * - latest ``clk`` sink, slow corner, on the hand-off extraction
+     - 3.5 ns
+     - 3.397 ns
+     - 3.397 ns
+     - ``make clock-reports``
+   * - clock skew, slow corner
+     - 0.6 ns
+     - 0.377 ns
+     - 0.417 ns
+     - ``make clock-reports``
+   * - static IR drop
+     - 3% a rail
+     - 0.027%
+     - 0.027%
+     - sign-off IR check, fed over every met5 strap
+   * - signals on met1 to met4, no overflow, no router violations
+     - as stated
+     - met, 0, 0
+     - met, 0, 0
+     - sign-off routing check
+   * - north, south and west pins of B as A's, east order kept
+     - identical
+     -
+     - 407 ports identical, 108 east ports in order
+     - ``make pin-compare``
+   * - mutants caught, line and branch coverage
+     - 26 of 30, 14 of 20 in control; 90%
+     - 28 of 30, 19 of 20; 100% and 100%
+     - (same RTL)
+     - sign-off mutants and coverage checks; survivors 2 and 21 proved
+       equivalent (``make mutant-proofs``), 109 open
+   * - DRC and LVS
+     - clean
+     - 0 markers, LVS matched
+     - 0 markers, LVS matched
+     - sign-off run
+   * - scan chains flushed in shift mode at 25 MHz
+     - every chain
+     - 8 chains, 8,810 flops, 0 wrong or unknown bits
+     - the same
+     - ``make scan-shift``
+   * - control outputs known after reset, four states
+     - every control output
+     - none unknown, RTL and final netlist
+     - the same
+     - ``make reset-states``
+   * - hand-off views against the layout
+     - abstract exact, timing views within 20 ps
+     - pass
+     - pass
+     - ``make view-check view-timing-check``
 
 What was not run, and what stays open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

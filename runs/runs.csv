@@ -77,3 +77,5 @@ spares_4_a,whole sign-off failed (clock slew),0.151,0.000,0.088,0,0,3544781,spar
 spares_4_b,partial sign-off failed (clock slew),0.120,0.000,0.047,0,,3537793,spares_ab.rst
 spares_5_a,partial sign-off (--record),0.150,0.000,0.087,0,,3544756,spares_ab.rst
 spares_5_b,partial sign-off (--record),0.120,0.000,0.047,0,,3537767,spares_ab.rst
+signoff_a12_1,release sign-off,0.150,0.000,0.087,0,0,3544756,signoff_ab.rst
+signoff_b12_1,release sign-off,0.120,0.000,0.047,0,0,3537767,signoff_ab.rst

@@ -273,3 +273,42 @@ partial ``--record`` runs at ``52f2487``::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS cathode_readout_b11: 32 passed; not applicable: levels, faults
     make signoff failed: nothing
+
+Release 1.2 run
+---------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean clone of commit
+``62536ca`` (2 h 49 min). It built releases 1.0 and 1.1 of both outlines,
+whose final DEFs were byte for byte those of their release runs, and release
+1.2 of both from 1.1; the final DEFs of 1.2 equal those of run spares_5
+(``runs/spares_ab.rst``, A ``cb0f5511``, B ``1dd6c59d``). Every own check
+passed on 1.2 of both outlines, and the pin comparison passed. The release
+run signed off only the 1.2 configurations, whose figures were recorded by
+partial ``--record`` runs at ``4cced3c``::
+
+    signoff 1.6d: cathode_readout_a12 (block, sky130hd)
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  power        4 of 4 items passed, 688 s
+    PASS  electrical   19 of 19 items passed, 718 s
+    PASS  slack        42 of 42 items passed, 724 s
+    PASS  frozen       5 of 5 items passed, 763 s
+    PASS  clocks       16 of 16 items passed, 1025 s
+    PASS  lvs          10 of 10 items passed, 2536 s
+    PASS  drc          3 of 3 items passed, 4104 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cathode_readout_a12: 32 passed; not applicable: levels, faults
+
+    signoff 1.6d: cathode_readout_b12 (block, sky130hd)
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 477 s
+    PASS  slack        42 of 42 items passed, 484 s
+    PASS  power        4 of 4 items passed, 513 s
+    PASS  frozen       5 of 5 items passed, 643 s
+    PASS  clocks       16 of 16 items passed, 714 s
+    PASS  lvs          10 of 10 items passed, 2134 s
+    PASS  drc          3 of 3 items passed, 3676 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cathode_readout_b12: 32 passed; not applicable: levels, faults
+    make signoff failed: nothing

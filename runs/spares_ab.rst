@@ -1,5 +1,5 @@
 Release 1.2: spare cells and the clock trim
-==========================================
+===========================================
 
 Releases 1.0 and 1.1 carry no spare cells, so a fix after the base masks
 would need new base layers. Release 1.2 (variants ``a12`` and ``b12``) is
@@ -144,3 +144,12 @@ that leaf's registers by a few picoseconds, which moved A's latest sink by
 1 ps. Hold on B stays at +0.047 ns, at a path that the trim did not touch.
 The A 1.2 layout of spares_4 passed DRC and LVS in its whole sign-off run;
 those of spares_5 were not run through the decks before the release run.
+
+Spare map
+---------
+
+``scripts/spare_map.py`` writes the spare map from the final DEF and fails
+when the DEF holds no spare cell or a spare flop has no clock net. Both were
+seen to fail: on A 1.1's final DEF (``no spare cell``), and on a copy of A
+1.2's final DEF with the clock pin of ``spare_east_00_flop`` taken out of
+its net (``spare flops without a clock: spare_east_00_flop``).
