@@ -44,6 +44,9 @@ outline, keeping logic, pins, pin order and outline, with the cells named
 recorded by partial sign-off runs of the spares_5 layouts at commit
 ``4cced3c``, whose final DEFs the release run rebuilt byte for byte (A
 ``cb0f5511``, B ``1dd6c59d``). Releases 1.0 and 1.1 were not signed off again.
+The commits after ``62536ca`` change only the ECO rehearsal (``eco/``,
+``tools/eco.mk``), the script of the layout picture and documents, none of
+which ``make signoff`` builds from.
 
 Targets
 ~~~~~~~
