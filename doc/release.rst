@@ -154,7 +154,8 @@ signed off again; their layouts were rebuilt as the starts of 1.2.
   metal-only fix is not scanned. The read spine's cluster has no flop.
 - The rehearsal of a metal-only fix on A 1.2 (``runs/eco_rehearsal.rst``)
   is not shipped. Its sign-off ran the logic, timing, layout and decks
-  groups on a scratch copy with the patch; the function group was not run
+  groups on a scratch copy with the patch, and every check of them passed
+  (SIGNOFF PARTIAL, 23 passed, run eco_signoff_3); the function group was not run
   on the patched RTL, and the testbench does not check the rehearsal's new
   flag.
 

@@ -188,6 +188,10 @@ stays with the release's RTL and bench and was not run on the patched RTL.
      - the synthesized netlist with the change's own synthesis spliced in
      - logic
      - 6 passed
+   * - eco_signoff_3
+     - the synthesized netlist with the change's own synthesis spliced in
+     - logic, timing, layout, decks
+     - 23 passed, none failed
 
 Their verdicts, the groups left out listed as not run:
 
@@ -195,10 +199,31 @@ Their verdicts, the groups left out listed as not run:
 
    SIGNOFF FAIL cathode_readout_eco (not signed off): 20 passed; failed: equiv; not run: lock, design, bench, ...
    SIGNOFF PARTIAL cathode_readout_eco (not signed off): 6 passed; not run: lock, design, bench, ...
+   SIGNOFF PARTIAL cathode_readout_eco (not signed off): 23 passed; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
 
-The decks group (DRC and LVS of the rehearsal's GDS) has not been run yet,
-so the rehearsal's verdict so far rests on eco_signoff_1 and
-eco_signoff_2, neither of which ran DRC or LVS.
+eco_signoff_3 is the rehearsal's sign-off: ``signoff run
+eco/rehearsal/cathode_readout_eco.toml --only logic,timing,layout,decks -j 12``
+on the spliced netlist and the rehearsal's layout, 72 minutes. ``make
+eco-rehearsal eco-splice`` run again at commit ``8b938b0`` in an empty work
+folder (3.5 minutes) rebuilt both byte for byte (final DEF md5 77802df6,
+spliced netlist 49f6d744). Every check of the four groups passed. Its verdict is PARTIAL, not PASS, because ``--only`` left out the
+function group and the release checks: the function group stays with the
+release's RTL and bench, and the bench was not run on the patched RTL.
+Excerpts of its report:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed    base_layers, pins, pin_order, outline, met5, via4: 0 changes;
+                                             0 cells added, removed, resized or moved; 27 nets routed again
+   PASS  slack        42 of 42 items passed  setup/func/ss_100C_1v60: 0.15048 ns
+   PASS  rtl          7 of 7 items passed    33 of 27103 compare points rest on 20000 random cycles
+   PASS  lvs          10 of 10 items passed  0 opens, 0 shorts; compared 684330 instances, 56470 nets, 517 ports
+   PASS  drc          3 of 3 items passed    236 KLayout rules, 0 markers; density was not checked
+   figures: ... cell_area_um2=6.1555e+05 power_mw=117.26 setup_slack_ns=0.15048 hold_slack_ns=0.087495
+
+Sign-off's setup and hold (+0.150 ns and +0.087 ns) equal A 1.2's in its
+release run, since the rehearsal's paths are not the worst ones.
 
 Synthesized anew, the patched RTL gave 38,167 cells against 38,104, and the
 CRC's XOR trees were drawn differently, so ``equiv`` could not decide the
