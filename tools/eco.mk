@@ -120,3 +120,29 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)
 	  RTL_FILES="$(addprefix $(ECO_COPY)/,$(RTL_FILES))"
 
 eco-rehearsal: eco-synth eco-compare eco-equivalence eco-splice-equivalence
+
+# The flag's unit bench on the patched register file, and on the release's,
+# which reads STATUS[31] as 0 and must fail it.
+ECO_FLAG_DIR = $(CURDIR)/build/eco_flag
+ECO_FLAG_TB = $(CURDIR)/$(ECO_DIR)/accepts_lost_tb.sv
+ECO_FLAG_PATCH ?= $(ECO_DIR)/rtl.patch
+ECO_FLAG_SIM = poppy sim --timescale 1ns/1ps rtl/crb_pkg.sv rtl/control_registers.sv $(ECO_FLAG_TB) \
+  --top accepts_lost_tb --seed 1
+
+.PHONY: eco-flag-test
+
+eco-flag-test: $(ECO_FLAG_PATCH) $(ECO_DIR)/accepts_lost_tb.sv rtl/crb_pkg.sv rtl/control_registers.sv
+	rm -rf $(ECO_FLAG_DIR)
+	mkdir -p $(ECO_FLAG_DIR)/patched $(ECO_FLAG_DIR)/release
+	cp -r rtl $(ECO_FLAG_DIR)/patched/
+	cp -r rtl $(ECO_FLAG_DIR)/release/
+	patch -s -d $(ECO_FLAG_DIR)/patched -p1 < $(ECO_FLAG_PATCH)
+	cd $(ECO_FLAG_DIR)/patched && $(ECO_FLAG_SIM) > ../patched.log 2>&1; status=$$?; \
+	  tail -4 ../patched.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 ../patched.log)" = "FLAGTB PASS" ] && ! grep -q 'FLAGTB FAIL' ../patched.log \
+	  || { echo "eco-flag-test: the patched register file fails the flag's bench"; exit 1; }
+	cd $(ECO_FLAG_DIR)/release && $(ECO_FLAG_SIM) > ../release.log 2>&1; status=$$?; \
+	  grep -E '^FLAGTB' ../release.log; \
+	  [ $$status -ne 0 ] && grep -q '^FLAGTB FAIL' ../release.log \
+	  || { echo "eco-flag-test: the bench passes the release's register file, which has no flag"; exit 1; }
+	@echo "eco-flag-test: passed on the patched register file, failed on the release's"
