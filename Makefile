@@ -85,7 +85,7 @@ equivalence-placed: place
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 
 # what CI runs on every landing
-ci: bench mutants equivalence-placed early check
+ci: bench mutants equivalence-placed early check eco-flag-test
 
 # picture of the placed design, cells coloured by unit
 layout-image:

@@ -31,9 +31,49 @@ cycle of a clear wins.
      - ``OKAY``, changes nothing
      - ``OKAY``, bit 31 written 1 clears the flag
 
-Every other bit and response is unchanged. The testbench masks
+Every other bit and response is unchanged. The block's testbench masks
 ``STATUS[31]`` (mask ``0x7FFF_1F1F``), so it passes on the patched RTL but
 does not check the flag.
+
+Flag testbench
+--------------
+
+``eco/rehearsal/accepts_lost_tb.sv`` checks the flag on the register file
+alone, patched, and was written from the change described above and the
+register interface of ``doc/interface.rst``. A reference model of the flag
+follows the drop pulse, which the register file registers once, and the
+clock cycle in which each access takes effect (the unit's ``perform``,
+observed by hierarchical name), and every read of ``STATUS`` is compared
+with it. Fixed expected values at each step guard against an error in the
+model. The bench covers reset, set by a drop, the counter
+``ACCEPTS_DROPPED``, writes of ``STATUS`` that must not clear (``wstrb[3]``
+or ``wdata[31]`` low), the clear, writes and erroneous accesses elsewhere,
+``aresetn`` alone (the flag stays), ``rst_n`` (the flag clears, and drops
+during reset are not counted), and a sweep of the drop over 40 offsets
+around a clearing write, two of which fall in the clear's own cycle.
+
+``make eco-flag-test`` runs it on the patched register file, where it must
+pass, and on the release's, where it must fail, and CI runs it. At commit
+``a33fe49``:
+
+.. code-block:: text
+
+   sweep phase 0, flag after each offset: 00000000011111111111
+   sweep phase 1, flag after each offset: 00000000111111111111
+   checks 1340, clears 45, sweep points 40, drop in the cycle of the clear at 2
+   FLAGTB PASS
+   FLAGTB FAIL: 155 mismatches
+   eco-flag-test: passed on the patched register file, failed on the release's
+
+It failed on three changed copies of the patch as well: with the clear given
+priority over a drop in the same cycle (2 mismatches, the two sweep points
+in the clear's cycle), with ``wstrb[3]`` left out of the clear (10), and
+with the flag left out of the core reset (8). The first of these was run
+through ``make eco-flag-test ECO_FLAG_PATCH=...``, which stopped with an
+error. Note that the bench times the clear by the unit's own ``perform``,
+since the interface gives no cycle for a write's effect, and that drops in
+the cycles around the release of ``rst_n`` are not exercised. The interface
+document does not describe the flag, because no release has it.
 
 Logic and spares
 ----------------
@@ -170,7 +210,8 @@ design description is the scratch copy's, so the RTL check reads the patched
 RTL. ``[frozen]`` starts from A 1.2's final DEF and keeps ``base_layers``,
 ``pins``, ``pin_order`` and ``outline``, and the layers met5 and via4; met4
 and via3 are not held, because of ``registers._0064_``. The function group
-stays with the release's RTL and bench and was not run on the patched RTL.
+stays with the release's RTL and bench and was not run on the patched RTL;
+the flag has its own unit testbench (Flag testbench, above).
 
 .. list-table::
    :header-rows: 1
