@@ -15,7 +15,7 @@ include tools/views.mk
 include tools/eco.mk
 
 .PHONY: clock-reports all lint bench mutants mutant-proofs model early check equivalence-placed layout-image ci signoff \
-  utilization-final layout-image-final pin-compare
+  utilization-final layout-image-final pin-compare capture-timing patterns atpg-test
 
 all: place
 
@@ -85,7 +85,7 @@ equivalence-placed: place
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 
 # what CI runs on every landing
-ci: bench mutants equivalence-placed early check eco-flag-test
+ci: bench mutants equivalence-placed early check eco-flag-test atpg-test
 
 # picture of the placed design, cells coloured by unit
 layout-image:
@@ -145,6 +145,77 @@ views: $(SPARE_MAP)
 $(SPARE_MAP): $(HANDOFF_NETLIST) scripts/spare_map.py
 	python3 scripts/spare_map.py $(HANDOFF_DEF) $@
 endif
+
+# Stuck-at patterns of the final netlist by the project's own test generator
+# (scripts/atpg). The seed and thread count are fixed, so the same netlist
+# gives the same files.
+ATPG_DIR = $(CURDIR)/build/atpg/$(LAYOUT_VARIANT)
+ATPG_SEED ?= 1
+ATPG_THREADS ?= 8
+ATPG_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAULT_SIMULATOR = $(CURDIR)/build/atpg/fsim
+ATPG_SOURCES = $(wildcard scripts/atpg/*.py)
+
+$(FAULT_SIMULATOR): scripts/atpg/fsim.cpp
+	mkdir -p $(@D)
+	g++ -O2 -std=c++17 -pthread -Wall -o $@ $<
+
+$(ATPG_DIR)/coverage.txt: $(HANDOFF_NETLIST) $(FAULT_SIMULATOR) $(ATPG_SOURCES)
+	rm -rf $(ATPG_DIR) && mkdir -p $(ATPG_DIR)
+	python3 scripts/atpg/atpg.py --netlist $(HANDOFF_NETLIST) --top cathode_readout --liberty $(ATPG_LIBERTY) \
+	  --out $(ATPG_DIR) --fsim $(FAULT_SIMULATOR) --seed $(ATPG_SEED) --threads $(ATPG_THREADS) \
+	  > $(ATPG_DIR)/atpg.log 2>&1 || { tail -20 $(ATPG_DIR)/atpg.log; rm -f $@; exit 1; }
+	grep -E '^(uncollapsed|collapsed|patterns|chains) ' $@
+
+patterns: $(ATPG_DIR)/coverage.txt
+
+# the test generator on a small netlist whose fault classes are known (in CI)
+ATPG_TEST_DIR = build/atpg_test
+ATPG_TEST_CASE = tests/cases/atpg_small
+
+atpg-test: $(ATPG_TEST_CASE)/atpg_small.v $(ATPG_TEST_CASE)/expected.txt scripts/check_fault_classes.py \
+  $(FAULT_SIMULATOR) $(ATPG_SOURCES)
+	rm -rf $(ATPG_TEST_DIR) && mkdir -p $(ATPG_TEST_DIR)
+	timeout 600 python3 scripts/atpg/atpg.py --netlist $(ATPG_TEST_CASE)/atpg_small.v --top atpg_small \
+	  --liberty $(ATPG_LIBERTY) --out $(ATPG_TEST_DIR) --fsim $(FAULT_SIMULATOR) --seed 1 --threads 2 \
+	  > $(ATPG_TEST_DIR)/atpg.log 2>&1 || { tail -20 $(ATPG_TEST_DIR)/atpg.log; exit 1; }
+	python3 scripts/check_fault_classes.py $(ATPG_TEST_DIR)/faults.txt $(ATPG_TEST_CASE)/expected.txt
+
+# the patterns as hand-off views: STIL, checked against the patterns it was
+# written from, the chain list and the fault list
+PATTERN_VIEWS = $(HANDOFF_DIR)/cathode_readout.stil $(HANDOFF_DIR)/cathode_readout_scan_chains.csv \
+  $(HANDOFF_DIR)/cathode_readout_faults.txt
+views: $(PATTERN_VIEWS)
+
+$(HANDOFF_DIR)/cathode_readout.stil: $(ATPG_DIR)/coverage.txt scripts/write_stil.py scripts/check_stil.py
+	python3 scripts/write_stil.py --outline $(LAYOUT_VARIANT) $(HANDOFF_NETLIST) $(ATPG_DIR)/chains.txt \
+	  $(ATPG_DIR)/patterns.txt $@
+	python3 scripts/check_stil.py --netlist $(HANDOFF_NETLIST) $@ $(ATPG_DIR)/chains.txt $(ATPG_DIR)/patterns.txt \
+	  || { rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/cathode_readout_scan_chains.csv $(HANDOFF_DIR)/cathode_readout_faults.txt &: $(ATPG_DIR)/coverage.txt \
+  scripts/write_scan_chains.py
+	python3 scripts/write_scan_chains.py --outline $(LAYOUT_VARIANT) --faults $(ATPG_DIR)/faults.txt \
+	  --fault-list $(HANDOFF_DIR)/cathode_readout_faults.txt $(HANDOFF_NETLIST) $(ATPG_DIR)/chains.txt \
+	  $(HANDOFF_DIR)/cathode_readout_scan_chains.csv
+
+# capture cycle of the scan patterns on the final layout, at the slow and fast
+# corners (constraints/capture.sdc)
+CAPTURE_SDC ?= constraints/capture.sdc
+CAPTURE_CORNERS ?= slow fast
+CAPTURE_REPORTS = $(CURDIR)/build/capture/$(LAYOUT_VARIANT)
+
+capture-timing: views
+	@failed=""; for corner in $(CAPTURE_CORNERS); do \
+	  mkdir -p $(CAPTURE_REPORTS)/$$corner; \
+	  CAPTURE_CORNER=$$corner CAPTURE_NETLIST=$(HANDOFF_NETLIST) \
+	    CAPTURE_SPEF=$(HANDOFF_DIR)/cathode_readout_$$corner.spef CAPTURE_SDC=$(CAPTURE_SDC) \
+	    CAPTURE_REPORTS=$(CAPTURE_REPORTS)/$$corner \
+	    sta -no_splash -no_init -threads 4 -exit scripts/capture_timing.tcl \
+	    > $(CAPTURE_REPORTS)/$$corner/capture_timing.log 2>&1 || failed="$$failed $$corner"; \
+	  tail -n 12 $(CAPTURE_REPORTS)/$$corner/capture_timing.log; \
+	done; \
+	[ -z "$$failed" ] || { echo "capture timing of $(LAYOUT_VARIANT) failed:$$failed"; exit 1; }
 
 utilization-final: handoff
 	$(MAKE) --no-print-directory utilization LAYOUT_DEF=$(HANDOFF_DEF)
