@@ -13,6 +13,7 @@ include tools/backend.mk
 include tools/sim.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/atpg.mk
 
 .PHONY: clock-reports all lint bench mutants mutant-proofs model early check equivalence-placed layout-image ci signoff \
   utilization-final layout-image-final pin-compare capture-timing patterns atpg-test
@@ -108,7 +109,8 @@ layout-image-final: handoff
 # if any of them did.
 SIGNOFF_FLAGS ?=
 OUTLINES ?= a12 b12
-OWN_CHECKS = views view-check view-timing-check clock-reports scan-shift reset-states place-check utilization-final
+OWN_CHECKS = views view-check view-timing-check clock-reports scan-shift reset-states place-check utilization-final \
+  capture-timing pattern-proof
 
 # insertion delay and skew at each corner, on the extraction that sign-off
 # makes (the kit's maximum RC at the slow corner, minimum at the fast one);
@@ -151,7 +153,7 @@ endif
 # gives the same files.
 ATPG_DIR = $(CURDIR)/build/atpg/$(LAYOUT_VARIANT)
 ATPG_SEED ?= 1
-ATPG_THREADS ?= 8
+ATPG_THREADS ?= 14
 ATPG_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 FAULT_SIMULATOR = $(CURDIR)/build/atpg/fsim
 ATPG_SOURCES = $(wildcard scripts/atpg/*.py)
@@ -168,6 +170,7 @@ $(ATPG_DIR)/coverage.txt: $(HANDOFF_NETLIST) $(FAULT_SIMULATOR) $(ATPG_SOURCES)
 	grep -E '^(uncollapsed|collapsed|patterns|chains) ' $@
 
 patterns: $(ATPG_DIR)/coverage.txt
+pattern-proof fault-injection: $(ATPG_DIR)/coverage.txt
 
 # the test generator on a small netlist whose fault classes are known (in CI)
 ATPG_TEST_DIR = build/atpg_test
