@@ -362,9 +362,10 @@ class Run:
                 base[self.pi_index[name]] = "1"
         with open(path, "w") as f:
             f.write("init %s\n" % ("X" * total))
-            # a clock fault stops its cells once the first chain pattern is in, since a cell
-            # that no edge has reached keeps an unknown power-up value
-            f.write("frozen_from %d\n" % longest)
+            # The fault is taken to appear once the first chain pattern is in. Before that the
+            # cells hold unknown power-up values, which a stuck clock or a cell that keeps
+            # taking its own unknown data would hold for ever.
+            f.write("inject_from %d\n" % longest)
             for number, load in enumerate(loads):
                 for j in range(longest):
                     pi = list(base)
@@ -603,10 +604,6 @@ class Run:
         self.masked = masked
         self.measured = measured
 
-        with open(os.path.join(self.out, "clock_sites.txt"), "w") as f:
-            for instance, pin, targets, kind, frozen, master in m.sites:
-                if kind == "clock" and frozen:
-                    f.write("%s %s\n" % (instance, pin))
         with open(os.path.join(self.out, "chains.txt"), "w") as f:
             for number, (scan_in, scan_out, cells) in enumerate(m.chains):
                 f.write("chain %d %d %s %s\n" % (number, len(cells), scan_in, scan_out))

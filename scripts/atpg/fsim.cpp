@@ -470,7 +470,7 @@ struct Stream {
   std::vector<std::string> pi;        // per cycle
   std::vector<std::string> compare;   // per cycle, one char per output: 1 compared, 0 not
   std::string init;                   // cell values at power-up: 0, 1 or X
-  size_t frozen_from = 0;             // first cycle at which a clock fault holds its cells
+  size_t inject_from = 0;             // first cycle with the fault present
 };
 
 static Stream read_stream(const char *path, const Model &m) {
@@ -481,8 +481,8 @@ static Stream read_stream(const char *path, const Model &m) {
   while (file >> tag) {
     if (tag == "init") {
       file >> s.init;
-    } else if (tag == "frozen_from") {
-      file >> s.frozen_from;
+    } else if (tag == "inject_from") {
+      file >> s.inject_from;
     } else if (tag == "cycle") {
       std::string pi, compare;
       file >> pi >> compare;
@@ -650,6 +650,7 @@ static int run_flush(const char *model_path, const char *stream_path, const char
       u64 in_one[6], in_zero[6];
       for (size_t cycle = 0; cycle < stream.pi.size(); cycle++) {
         const std::string &pi = stream.pi[cycle];
+        bool present = cycle >= stream.inject_from;
         for (size_t i = 0; i < m.pis.size(); i++) {
           one[m.pis[i]] = pi[i] == '1' ? ~0ULL : 0;
           zero[m.pis[i]] = pi[i] == '1' ? 0 : ~0ULL;
@@ -659,6 +660,7 @@ static int run_flush(const char *model_path, const char *stream_path, const char
           zero[m.ppis[c]] = state_zero[c];
         }
         for (int g : stuck_only) {
+          if (!present) break;
           for (auto &t : stuck[g]) {
             if (std::get<0>(t) >= 0) continue;
             u64 mask = std::get<1>(t);
@@ -691,7 +693,7 @@ static int run_flush(const char *model_path, const char *stream_path, const char
             }
             for (auto &t : stuck[g]) {
               int pin = std::get<0>(t);
-              if (pin < 0) continue;
+              if (pin < 0 || !present) continue;
               u64 mask = std::get<1>(t);
               if (std::get<2>(t)) {
                 in_one[pin] |= mask;
@@ -704,7 +706,7 @@ static int run_flush(const char *model_path, const char *stream_path, const char
             evaluate(m.functions[m.function[g]], in_one, in_zero, one[g], zero[g]);
           }
           for (auto &t : stuck[g]) {
-            if (std::get<0>(t) >= 0) continue;
+            if (std::get<0>(t) >= 0 || !present) continue;
             u64 mask = std::get<1>(t);
             if (std::get<2>(t)) {
               one[g] |= mask;
@@ -733,7 +735,7 @@ static int run_flush(const char *model_path, const char *stream_path, const char
           else if (zero[g] & 1) detected |= one[g] & ~1ULL;
         }
         // a stopped clock holds its cells; clears and sets still reach them
-        bool clocked = pi[m.capture_clock] == '1' && cycle >= stream.frozen_from;
+        bool clocked = pi[m.capture_clock] == '1' && cycle >= stream.inject_from;
         for (size_t c = 0; c < m.ppis.size(); c++) {
           int g = m.ppos[c];
           u64 hold = clocked ? frozen[c] : 0;
@@ -833,7 +835,7 @@ static int run_shiftcheck(const char *model_path, const char *stream_path, const
     state_zero[c] = stream.init[c] == '0' ? 3 : 0;
   }
   // the first clocked cycle: before it the stream only clears and sets
-  size_t first_clock = 0;
+  size_t first_clock = stream.inject_from;
   while (first_clock < cycles && stream.pi[first_clock][m.capture_clock] != '1') first_clock++;
   // per cycle and cell: Q, scan data, data, two bits a machine: 1 one, 2 zero
   std::vector<uint8_t> trace_q(cycles * cells), trace_scd(cycles * cells), trace_d(cycles * cells);
@@ -920,7 +922,7 @@ static int run_shiftcheck(const char *model_path, const char *stream_path, const
           long seen_zero = -1, seen_one = -1;
           for (auto &entry : last) {
             int c = entry.second;
-            for (size_t t = stream.frozen_from; t < cycles; t++) {
+            for (size_t t = stream.inject_from; t < cycles; t++) {
               int q = value(trace_q, t, c, machine);
               long arrival = (long)t + length_of[c] - 1 - position[c];
               if (q < 0 || !compared(arrival, c)) continue;
