@@ -107,7 +107,9 @@ def read_faults(path, netlist):
         if representative not in index:
             fail(f"fault {identifier}: representative {representative} is not in the list")
         head = faults[index[representative]]
-        if head[4] != representative or head[1] != kind:
+        # a fault equivalent to a tied one is redundant where its own pin is not constant
+        same_class = head[1] == kind or (head[1] == "tied" and kind == "redundant")
+        if head[4] != representative or not same_class:
             fail(f"fault {identifier}: representative {representative} is not its own representative "
                  f"or has another class")
     return faults
