@@ -117,6 +117,20 @@ class Run:
             unknown[g] = kind == test_model.UNKNOWN or (kind == test_model.LOGIC and any(unknown[i] for i in inputs))
         self.unknown_reach = unknown
 
+        # constants of the tie cells alone, without test_mode
+        tie = {}
+        for g, (kind, inputs, table, label) in enumerate(gates):
+            if kind in (test_model.CONST0, test_model.CONST1) and label != "test_mode":
+                tie[g] = 1 if kind == test_model.CONST1 else 0
+            elif kind == test_model.LOGIC and inputs and any(i in tie for i in inputs):
+                values = set()
+                for row in range(1 << len(inputs)):
+                    if all(((row >> bit) & 1) == tie[i] for bit, i in enumerate(inputs) if i in tie):
+                        values.add((table >> row) & 1)
+                if len(values) == 1:
+                    tie[g] = values.pop()
+        self.tie_constant = tie
+
         faults = []
         for site_index, (instance, pin, targets, kind, frozen, master) in enumerate(m.sites):
             for value in (0, 1):
@@ -151,8 +165,7 @@ class Run:
             if m.constant.get(source) == f["value"]:
                 f["class"] = "tied"
                 f["own_tied"] = True
-                f["cause"] = "tie cell" if gates[source][0] in (test_model.CONST0, test_model.CONST1) \
-                    and gates[source][3] != "test_mode" else "constant under test_mode"
+                f["cause"] = "tie cell" if source in self.tie_constant else "constant under test_mode"
                 continue
             r = 0
             for g, p in f["targets"]:
@@ -177,6 +190,34 @@ class Run:
             if ((table >> row) & 1) != ((table >> (row | (1 << pin))) & 1):
                 return True
         return False
+
+    def lowers_unknown_cells(self, index):
+        """Whether every cell whose scan enable the fault reaches shifts in unknown data instead."""
+        gates = self.m.gates
+        cells = []
+        stack = []
+        for g, p in self.faults[index]["targets"]:
+            if gates[g][3].endswith(".mux"):
+                if p == 2:
+                    cells.append(g)
+            else:
+                stack.append(g)
+        seen = set()
+        while stack:
+            g = stack.pop()
+            if g in seen:
+                continue
+            seen.add(g)
+            for t, pin in self.fanout_pins[g]:
+                label = gates[t][3]
+                if label.endswith(".mux"):
+                    if pin == 2:
+                        cells.append(t)
+                elif label.endswith(".enable") or label.endswith(".next"):
+                    return False
+                else:
+                    stack.append(t)
+        return bool(cells) and all(self.unknown_reach[gates[g][1][0]] for g in cells)
 
     def redundancy_cause(self, index):
         """A redundant fault is blocked by test_mode if no path from it passes the constants."""
@@ -429,10 +470,8 @@ class Run:
             f = self.faults[i]
             if shift_only(f):
                 f["class"], f["cause"] = "undetected", "shift path, chain patterns see no known difference"
-                gate, pin = f["targets"][0]
-                if f["kind"] == "shift_enable" and self.unknown_reach[self.m.gates[gate][1][0]]:
-                    # the cell shifts in its data input, which an SRAM output leaves unknown
-                    f["class"], f["cause"] = "sram", "scan enable of a cell whose data is SRAM read data"
+                if self.lowers_unknown_cells(i):
+                    f["class"], f["cause"] = "sram", "scan enable of cells whose data is SRAM read data"
         context = sat.Context(self.m, True)
         rounds = 0
         new_patterns = []
@@ -452,6 +491,9 @@ class Run:
                     # no capture can see it, but the shift could
                     self.faults[i]["class"] = "undetected"
                     self.faults[i]["cause"] = "shift structure, no capture can see it"
+                    if self.faults[i]["value"] == 0 and self.lowers_unknown_cells(i):
+                        self.faults[i]["class"] = "sram"
+                        self.faults[i]["cause"] = "scan enable of cells whose data is SRAM read data"
                 elif status in ("redundant", "sram", "aborted"):
                     self.faults[i]["class"] = status
                     self.faults[i]["cause"] = {"redundant": self.redundancy_cause(i),
