@@ -526,7 +526,7 @@ static int run_flush(const char *model_path, const char *stream_path, const char
       for (int i = 0; i < m.in_count[g]; i++) roots.push_back(m.inputs[m.in_begin[g] + i]);
     }
   };
-  std::vector<char> base(m.gates, 0);
+  std::vector<char> base(m.gates, 0), enable_gate(m.gates, 0);
   {
     std::vector<int> roots;
     for (size_t c = 0; c < m.ppos.size(); c++) {
@@ -548,6 +548,7 @@ static int run_flush(const char *model_path, const char *stream_path, const char
         if (base[e]) continue;
         base[e] = 1;
         if (m.kind[e] == LOGIC && m.in_count[e] == 3) {
+          enable_gate[e] = 1;
           enables.push_back(m.inputs[m.in_begin[e]]);
           roots.push_back(m.inputs[m.in_begin[e] + 2]);
         }
@@ -570,11 +571,14 @@ static int run_flush(const char *model_path, const char *stream_path, const char
     if (relevant) active.push_back(j);
   }
   groups = (active.size() + 62) / 63;
-  auto affected_cells = [&](const Fault &f, std::vector<int> &cells) {
+  // The cones that a fault brings into play in shift mode: the data input of
+  // each cell whose scan enable it can lower, and the functional enable of
+  // each clock gate whose scan enable it can lower.
+  auto affected_cones = [&](const Fault &f, std::vector<int> &roots) {
     std::vector<int> stack;
-    std::vector<char> seen;
     for (auto &t : f.targets) {
-      if (cell_of_mux[t.first] >= 0 && t.second == 2) cells.push_back(cell_of_mux[t.first]);
+      if (cell_of_mux[t.first] >= 0 && t.second == 2) roots.push_back(m.inputs[m.in_begin[t.first]]);
+      else if (enable_gate[t.first] && t.second == 2) roots.push_back(m.inputs[m.in_begin[t.first] + 1]);
       else stack.push_back(t.first);
     }
     std::map<int, char> visited;
@@ -588,9 +592,10 @@ static int run_flush(const char *model_path, const char *stream_path, const char
         if (!base[t]) continue;
         if (cell_of_mux[t] >= 0) {
           int b = m.in_begin[t];
-          if (m.inputs[b + 2] == g) cells.push_back(cell_of_mux[t]);
+          if (m.inputs[b + 2] == g) roots.push_back(m.inputs[b]);
           continue;
         }
+        if (enable_gate[t] && m.inputs[m.in_begin[t] + 2] == g) roots.push_back(m.inputs[m.in_begin[t] + 1]);
         stack.push_back(t);
       }
     }
@@ -612,11 +617,7 @@ static int run_flush(const char *model_path, const char *stream_path, const char
       std::vector<char> needed(base);
       {
         std::vector<int> roots;
-        for (size_t j = begin; j < end; j++) {
-          std::vector<int> cells;
-          affected_cells(faults[active[j]], cells);
-          for (int c : cells) roots.push_back(m.inputs[m.in_begin[mux_of_cell[c]]]);
-        }
+        for (size_t j = begin; j < end; j++) affected_cones(faults[active[j]], roots);
         std::vector<char> extra(m.gates, 0);
         cone(extra, roots);
         for (int g = 0; g < m.gates; g++)
