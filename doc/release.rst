@@ -1,6 +1,131 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``cathode_readout`` is release 1.2's layout of each outline,
+unchanged, with stuck-at scan patterns among its hand-off views. Its RTL,
+testbench, constraints, netlist, scan chains, pins, outlines and final DEFs
+are 1.2's, so the top can take its views in place of 1.2's. The new views
+are the patterns in STIL, the scan chain list and the fault list
+(``doc/integration.rst``, Views and Test patterns). ``runs/atpg_ab.rst``
+records how the patterns were made and proved.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean clone of commit
+``2258b3e``, which took 3 h 47 min beside the fault injection and pattern
+proofs of ``runs/atpg_ab.rst`` on the same machine. It built releases 1.0, 1.1 and 1.2 of
+both outlines from the RTL, with final DEFs byte for byte those of their
+release runs, then 1.2's hand-off views with the new pattern views. Every own
+check passed on both outlines: views, view timing, clock reports, scan
+shift, reset run, floorplan check, final utilization, and the two new ones,
+the capture timing at both corners and the pattern proof. So did the pin
+comparison of B against A. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS cathode_readout_a12: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS cathode_readout_b12: 31 passed; not applicable: lock, levels, faults
+   make signoff failed: nothing
+
+The first release run, at commit ``2988b4f``, stopped when the disk filled
+during the layout of B 1.0, and was started again from a clean clone.
+Commit ``2258b3e`` differs from it only in the classes and causes that the
+test generator writes into the fault list.
+
+The commits after ``2258b3e`` change the documents and, in ``04e2203``, the
+test generator's simulation of the chain patterns (``runs/atpg_ab.rst``),
+after the fault injection found three faults that the release's fault list
+calls undetected and the chain patterns detect. At ``04e2203`` ``make
+patterns`` counts 50 more detected faults on each outline (A 97.49%, B
+97.46% test coverage), and since a different set of faults reaches each
+round of the top-off, it gives other pattern sets: A 2,487 and B 2,483
+patterns, 0.110 s each. Both passed ``make pattern-proof``, and all 200
+sampled faults agreed in ``make fault-injection`` on each outline. No release run has
+been made at ``04e2203``, so 1.3 ships the patterns and fault lists of
+``2258b3e``.
+
+Targets
+~~~~~~~
+
+The targets of 1.3 are the project's own and are not locked. Every limit of
+the specification and every figure of 1.2 holds, since the layouts are 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of 1.3
+     - A
+     - B
+   * - stuck-at test coverage of the final netlist, >= 95%
+     - 97.47% (collapsed 98.32%)
+     - 97.45% (collapsed 98.32%)
+   * - stuck-at fault coverage, reported
+     - 96.45% (collapsed 97.21%)
+     - 96.42% (collapsed 97.20%)
+   * - patterns failing in four-state gate-level simulation, 0
+     - 0 of 2,509
+     - 0 of 2,471
+   * - fault simulator against gate-level injection, every verdict equal
+     - 197 of 200 at ``2258b3e``, missed; 200 of 200 at ``04e2203``
+     - 200 of 200 at ``04e2203``
+   * - test time at 25 MHz, <= 0.15 s
+     - 0.111 s
+     - 0.109 s
+   * - layouts, views, every limit of the specification as 1.2
+     - final DEF ``cb0f5511``, SIGNOFF PASS
+     - final DEF ``1dd6c59d``, SIGNOFF PASS
+
+Checksums
+~~~~~~~~~
+
+MD5 sums from the release run at ``2258b3e``. The final DEFs of 1.0, 1.1 and
+1.2 are those of their own release runs (A 1.0 ``bf6edd64``, B 1.0
+``bd4ac7c6``, A 1.1 ``3fe93f5a``, B 1.1 ``ff1e012c``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - A 1.3
+     - B 1.3
+   * - final DEF (1.2's)
+     - ``cb0f5511``
+     - ``1dd6c59d``
+   * - ``build/atpg/<outline>/patterns.txt``
+     - ``f7251634``
+     - ``fa2757f8``
+   * - ``cathode_readout.stil``
+     - ``953e64bc``
+     - ``0bc8f263``
+   * - ``cathode_readout_scan_chains.csv``
+     - ``ef6d953f``
+     - ``a0ab3dc6``
+   * - ``cathode_readout_faults.txt``
+     - ``4823c48e``
+     - ``e5939003``
+
+The STIL and the pattern files carry no date, so a rebuild from the same
+netlist gives the same bytes.
+
+What was not run, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No tester software has read the STIL. It was read back by
+  ``scripts/check_stil.py`` against the pattern files, and the pattern files
+  were applied in gate-level simulation.
+* Transition (at-speed) patterns are not made.
+* The ten SRAMs have no test of their own, and the logic that only they
+  observe or feed is untested. ``doc/integration.rst`` lists it and proposes
+  observe points, a test-mode bypass and a memory self-test, none of which is
+  in 1.3.
+* The fault injection at the release commit ran on outline A only; at
+  ``04e2203`` it ran on both.
+* The items of 1.2 below stand for 1.3 too.
+
 Release 1.2
 -----------
 
