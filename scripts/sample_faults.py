@@ -11,7 +11,8 @@ least --least faults, or all of its faults where it has fewer, and the rest of
 --count is drawn from the whole list. compare reads the verdicts in
 DIR/runs/<name>/chain.log and capture.log of every fault and of the
 fault-free run "control", writes DIR/table.txt and exits 1 on any
-disagreement or missing verdict.
+disagreement or missing verdict, or where a detected fault's first detecting
+pattern does not fit the list's (see first_agrees).
 """
 
 import argparse
@@ -91,13 +92,31 @@ def verdict(folder):
     """The chain patterns' run, and unless it detected the fault, the other patterns' run."""
     chain = verdict_line(os.path.join(folder, "chain.log"))
     if chain is None or chain["detected"]:
+        if chain is not None:
+            chain["by_chain"] = True
         return chain
     capture = verdict_line(os.path.join(folder, "capture.log"))
     if capture is None:
         return None
     capture["wrong"] += chain["wrong"]
     capture["unknown"] += chain["unknown"]
+    capture["by_chain"] = False
     return capture
+
+
+def first_agrees(listed, result):
+    """Whether the simulation's first detecting pattern fits the fault list's.
+
+    The list names 0 for a fault that the generator settled with the chain
+    patterns, without telling them apart, and otherwise the first capture or
+    reset pattern that detects the fault; the generator did not simulate the
+    chain patterns for those, so the simulation may find a chain pattern first.
+    """
+    if listed == 0:
+        return "same" if result["by_chain"] else "differs"
+    if result["by_chain"]:
+        return "chain"
+    return "same" if result["first"] == listed else "differs"
 
 
 def compare(arguments):
@@ -120,6 +139,7 @@ def compare(arguments):
     rows = []
     summary = {name: [0, 0, 0] for name in CLASSES}
     same_first = 0
+    chain_first = 0
     for fault in sample:
         result = verdict(os.path.join(arguments.dir, "runs", str(fault["id"])))
         expected = fault["class"] == "detected"
@@ -130,8 +150,17 @@ def compare(arguments):
         elif result["detected"] == expected:
             outcome = "agrees"
             summary[fault["class"]][1] += 1
-            if expected and result["first"] == fault["first"]:
-                same_first += 1
+            if expected:
+                fit = first_agrees(fault["first"], result)
+                if fit == "same":
+                    same_first += 1
+                elif fit == "chain":
+                    chain_first += 1
+                else:
+                    outcome = "FIRST PATTERN DIFFERS"
+                    problems.append(f"fault {fault['id']} ({fault['instance']} {fault['pin']} {fault['stuck']}): "
+                                    f"the list names pattern {fault['first']}, the simulation detects it first "
+                                    f"with pattern {result['first']}")
         else:
             outcome = "DISAGREES"
             summary[fault["class"]][2] += 1
@@ -150,7 +179,9 @@ def compare(arguments):
             lines.append(f"{name:<11} {total:>7} {agree:>6} {disagree:>9}")
     detected = summary["detected"][1]
     lines.append("")
-    lines.append(f"{same_first} of {detected} detected faults agreeing are first detected by the same pattern")
+    lines.append(f"{same_first} of {detected} detected faults agreeing are first detected by the pattern that the list names,")
+    lines.append(f"{chain_first} by a chain pattern where the list names a capture pattern, "
+                 f"{detected - same_first - chain_first} by another pattern")
     lines.append("")
     header = ("id", "instance", "pin", "stuck", "class", "atpg first", "sim first", "unknown bits", "outcome")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
@@ -159,7 +190,7 @@ def compare(arguments):
     with open(os.path.join(arguments.dir, "table.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
-    print("\n".join(lines[:len(CLASSES) + 3]))
+    print("\n".join(lines[:len(CLASSES) + 4]))
     for problem in problems[:20]:
         print(f"sample_faults: {problem}")
     if problems:

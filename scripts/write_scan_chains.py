@@ -136,6 +136,10 @@ def write_fault_list(faults, title, path):
     lines.append(f"# test coverage {100 * detected[0] / testable[0]:.2f}%, collapsed "
                  f"{100 * detected[1] / testable[1]:.2f}% (detected of all but the tied, unused and redundant faults)")
     lines.append("#")
+    lines.append("# pattern: -1 where the fault is not detected; 0 where the chain patterns detect it, without telling")
+    lines.append("# them apart; otherwise the first capture or reset pattern that detects it. For the last kind")
+    lines.append("# the chain patterns were not simulated, and may detect it earlier.")
+    lines.append("#")
     widths = [max(len(str(fault[column])) for fault in faults) for column in range(6)]
     names = ("fault", "class", "type", "pattern", "representative", "pin", "instance")
     widths = [max(width, len(name)) for width, name in zip(widths, names)]
