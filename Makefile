@@ -196,6 +196,13 @@ $(HANDOFF_DIR)/cathode_readout.stil: $(ATPG_DIR)/coverage.txt scripts/write_stil
 	python3 scripts/check_stil.py --netlist $(HANDOFF_NETLIST) $@ $(ATPG_DIR)/chains.txt $(ATPG_DIR)/patterns.txt \
 	  || { rm -f $@; exit 1; }
 
+# the STIL view read by an IEEE 1450 parser that the project did not write
+# (Python package semi-ate-stil), against the test generator's files
+stil-read:
+	@for file in $(HANDOFF_DIR)/cathode_readout.stil $(ATPG_DIR)/chains.txt $(ATPG_DIR)/patterns.txt; do \
+	  [ -f $$file ] || { echo "stil-read: $$file is missing"; exit 1; }; done
+	python3 scripts/read_stil.py $(HANDOFF_DIR)/cathode_readout.stil $(ATPG_DIR)/chains.txt $(ATPG_DIR)/patterns.txt
+
 $(HANDOFF_DIR)/cathode_readout_scan_chains.csv $(HANDOFF_DIR)/cathode_readout_faults.txt &: $(ATPG_DIR)/coverage.txt \
   scripts/write_scan_chains.py
 	python3 scripts/write_scan_chains.py --outline $(LAYOUT_VARIANT) --faults $(ATPG_DIR)/faults.txt \
