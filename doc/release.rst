@@ -16,14 +16,13 @@ What was run
 ~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean clone of commit
-``2258b3e``, which took 3 h 47 min beside the fault injection and pattern
-proofs of ``runs/atpg_ab.rst`` on the same machine. It built releases 1.0, 1.1 and 1.2 of
-both outlines from the RTL, with final DEFs byte for byte those of their
-release runs, then 1.2's hand-off views with the new pattern views. Every own
-check passed on both outlines: views, view timing, clock reports, scan
-shift, reset run, floorplan check, final utilization, and the two new ones,
-the capture timing at both corners and the pattern proof. So did the pin
-comparison of B against A. The verdicts:
+``662e543``, which took 3 h 6 min with nothing else heavy on the machine.
+It built releases 1.0, 1.1 and 1.2 of both outlines from the RTL, with final DEFs byte for byte those of
+their release runs, then 1.2's hand-off views with the pattern views. Every
+own check passed on both outlines: views, view timing, clock reports, scan
+shift, reset run, floorplan check, final utilization, the capture timing at
+both corners and the pattern proof. So did the pin comparison of B against
+A. The verdicts:
 
 .. code-block:: text
 
@@ -31,28 +30,35 @@ comparison of B against A. The verdicts:
    SIGNOFF PASS cathode_readout_b12: 31 passed; not applicable: lock, levels, faults
    make signoff failed: nothing
 
-The first release run, at commit ``2988b4f``, stopped when the disk filled
-during the layout of B 1.0, and was started again from a clean clone.
-Commit ``2258b3e`` differs from it only in the classes and causes that the
-test generator writes into the fault list.
+``make stil-read`` then read both STIL files without error. The fault
+injection (``make fault-injection``) agreed on all 200 sampled faults of
+each outline. It ran on the files of an earlier start of this release run,
+at commit ``44ad1d4``, which are byte for byte those of the run at ``662e543``
+(pattern files, raw fault lists, netlists and all pattern views); commit
+``662e543`` adds only ``make stil-read``. That start passed the same own
+checks and the pin comparison and gave SIGNOFF PASS for B, but sign-off
+refused A's output folder, which held files written by the sign-off step of
+an earlier start at ``455c5a3``: that start had been stopped two minutes in,
+and its shell went on to the sign-off step in the new clone
+(``runs/atpg_ab.rst``).
 
-The commits after ``2258b3e`` change the documents and, in ``04e2203``, the
-test generator's simulation of the chain patterns (``runs/atpg_ab.rst``),
-after the fault injection found three faults that the release's fault list
-calls undetected and the chain patterns detect. At ``04e2203`` ``make
-patterns`` counts 50 more detected faults on each outline (A 97.49%, B
-97.46% test coverage), and since a different set of faults reaches each
-round of the top-off, it gives other pattern sets: A 2,487 and B 2,483
-patterns, 0.110 s each. Both passed ``make pattern-proof``, and all 200
-sampled faults agreed in ``make fault-injection`` on each outline. No release run has
-been made at ``04e2203``, so 1.3 ships the patterns and fault lists of
-``2258b3e``.
+This run replaces an earlier release run of 1.3, at commit ``2258b3e``,
+which also gave SIGNOFF PASS on both outlines. Its fault lists called three
+of A's 200 sampled faults undetected, faults that lower a clock gate's scan
+enable and that the chain patterns detect, so it missed the target on the
+fault simulator's agreement. Commit ``04e2203`` mended the test generator's
+simulation of the chain patterns. It counts 50 more detected faults on each
+outline, and since a different set of faults then reaches each round of the
+top-off, the pattern sets changed: A 2,509 to 2,487 patterns, B 2,471 to
+2,483. Commit ``44ad1d4`` adds to the fault list's header what its pattern
+column names. The layouts and every other view are those of the earlier run.
 
 Targets
 ~~~~~~~
 
 The targets of 1.3 are the project's own and are not locked. Every limit of
 the specification and every figure of 1.2 holds, since the layouts are 1.2's.
+Figures from the release run at ``662e543``.
 
 .. list-table::
    :header-rows: 1
@@ -61,20 +67,20 @@ the specification and every figure of 1.2 holds, since the layouts are 1.2's.
      - A
      - B
    * - stuck-at test coverage of the final netlist, >= 95%
-     - 97.47% (collapsed 98.32%)
-     - 97.45% (collapsed 98.32%)
+     - 97.49% (collapsed 98.32%)
+     - 97.46% (collapsed 98.32%)
    * - stuck-at fault coverage, reported
-     - 96.45% (collapsed 97.21%)
-     - 96.42% (collapsed 97.20%)
+     - 96.46% (collapsed 97.21%)
+     - 96.43% (collapsed 97.21%)
    * - patterns failing in four-state gate-level simulation, 0
-     - 0 of 2,509
-     - 0 of 2,471
+     - 0 of 2,487
+     - 0 of 2,483
    * - fault simulator against gate-level injection, every verdict equal
-     - 197 of 200 at ``2258b3e``, missed; 200 of 200 at ``04e2203``
-     - 200 of 200 at ``04e2203``
+     - 200 of 200
+     - 200 of 200
    * - test time at 25 MHz, <= 0.15 s
-     - 0.111 s
-     - 0.109 s
+     - 0.110 s
+     - 0.110 s
    * - layouts, views, every limit of the specification as 1.2
      - final DEF ``cb0f5511``, SIGNOFF PASS
      - final DEF ``1dd6c59d``, SIGNOFF PASS
@@ -82,7 +88,7 @@ the specification and every figure of 1.2 holds, since the layouts are 1.2's.
 Checksums
 ~~~~~~~~~
 
-MD5 sums from the release run at ``2258b3e``. The final DEFs of 1.0, 1.1 and
+MD5 sums from the release run at ``662e543``. The final DEFs of 1.0, 1.1 and
 1.2 are those of their own release runs (A 1.0 ``bf6edd64``, B 1.0
 ``bd4ac7c6``, A 1.1 ``3fe93f5a``, B 1.1 ``ff1e012c``).
 
@@ -96,34 +102,42 @@ MD5 sums from the release run at ``2258b3e``. The final DEFs of 1.0, 1.1 and
      - ``cb0f5511``
      - ``1dd6c59d``
    * - ``build/atpg/<outline>/patterns.txt``
-     - ``f7251634``
-     - ``fa2757f8``
+     - ``e8819727``
+     - ``ed9fdac7``
    * - ``cathode_readout.stil``
-     - ``953e64bc``
-     - ``0bc8f263``
+     - ``cf32bd99``
+     - ``faa503ac``
    * - ``cathode_readout_scan_chains.csv``
      - ``ef6d953f``
      - ``a0ab3dc6``
    * - ``cathode_readout_faults.txt``
-     - ``4823c48e``
-     - ``e5939003``
+     - ``e8e81c83``
+     - ``9c8a4e75``
 
 The STIL and the pattern files carry no date, so a rebuild from the same
-netlist gives the same bytes.
+netlist gives the same bytes: the pattern files and raw fault lists of this
+run equal those of the development runs at ``04e2203``, made on 7 threads.
 
 What was not run, and what stays open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * No tester software has read the STIL. It was read back by
-  ``scripts/check_stil.py`` against the pattern files, and the pattern files
-  were applied in gate-level simulation.
+  ``scripts/check_stil.py`` against the pattern files, and by the Semi-ATE
+  STIL parser 0.3.2 (``make stil-read``), whose syntax and semantic passes
+  found no error and whose parse gave the chains, cycle, pattern labels and
+  procedure calls of the pattern files. That parser does not check the data
+  that a procedure call passes, and its compiler to tester cycles stopped
+  with an internal error on a six-pattern sample, so no tester cycles were
+  compared. The pattern files were applied in gate-level simulation.
 * Transition (at-speed) patterns are not made.
 * The ten SRAMs have no test of their own, and the logic that only they
   observe or feed is untested. ``doc/integration.rst`` lists it and proposes
   observe points, a test-mode bypass and a memory self-test, none of which is
   in 1.3.
-* The fault injection at the release commit ran on outline A only; at
-  ``04e2203`` it ran on both.
+* The fault list names, for a fault that a capture pattern detects, that
+  pattern, without simulating the chain patterns for it: in the fault
+  injection 9 of A's and 12 of B's 155 sampled detected faults were first
+  detected by a chain pattern.
 * The items of 1.2 below stand for 1.3 too.
 
 Release 1.2

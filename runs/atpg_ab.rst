@@ -95,7 +95,7 @@ Runs on A 1.2
      - 97.47%
    * - 5
      - a clock gate's functional enable simulated where a fault can lower
-       its scan enable (commit ``04e2203``, after the release run)
+       its scan enable (commit ``04e2203``)
      - 2,487
      - 0.110 s
      - 97.49%
@@ -116,19 +116,22 @@ cell's loaded value, and the generator counts it only if the strobes that
 read that cell expect both values, since on silicon the held value is the
 cell's unknown power-up value.
 
-Run 4 is the release's. Run 5 changes the chain patterns' verdict on 21
+Run 4 was the first release run's, at ``2258b3e``; run 5 is the release's, at
+``662e543``. Run 5 changes the chain patterns' verdict on 21
 collapsed faults (50 uncollapsed), which leaves a different set of faults to each round of the top-off
 and so gives another, slightly smaller pattern set.
 
 Results
 -------
 
-From ``make patterns`` in the release run at commit ``2258b3e``, uncollapsed
+From ``make patterns`` in the release run at commit ``662e543``, uncollapsed
 faults (``doc/integration.rst``, Test patterns, gives them by unit and
-cause). A took 1,136 s and B 746 s on 14 threads. A's and B's pattern files are
-byte for byte those of run 4 and its B run, made on 7 threads. The test time
-counts 2,510 loads of 1,102 shift cycles for A (the last an unload only)
-and one cycle for each of its 2,507 captures.
+cause; ``scripts/coverage_tables.py`` prints these tables from the two
+``coverage.txt`` files). A took 466 s and B 494 s on 14 threads. A's and B's
+pattern files and raw fault lists are byte for byte those of run 5 and its B
+run, made on 7 threads. The test time counts 2,488 loads of 1,102 shift
+cycles for A (the last an unload only) and one cycle for each of its 2,485
+captures.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +140,8 @@ and one cycle for each of its 2,507 captures.
      - A
      - B
    * - detected
-     - 394,797
-     - 394,885
+     - 394,847
+     - 394,935
    * - tied
      - 1,952
      - 1,970
@@ -155,8 +158,8 @@ and one cycle for each of its 2,507 captures.
      - 0
      - 0
    * - undetected
-     - 125
-     - 125
+     - 75
+     - 75
    * - all faults
      - 409,334
      - 409,550
@@ -164,20 +167,20 @@ and one cycle for each of its 2,507 captures.
      - 290,172
      - 290,072
    * - test coverage (collapsed)
-     - 97.47% (98.32%)
-     - 97.45% (98.32%)
+     - 97.49% (98.32%)
+     - 97.46% (98.32%)
    * - fault coverage (collapsed)
-     - 96.45% (97.21%)
-     - 96.42% (97.20%)
+     - 96.46% (97.21%)
+     - 96.43% (97.21%)
    * - patterns
-     - 2,509 (2 chain, 2,490 capture, 17 reset)
-     - 2,471 (2 chain, 2,452 capture, 17 reset)
+     - 2,487 (2 chain, 2,468 capture, 17 reset)
+     - 2,483 (2 chain, 2,464 capture, 17 reset)
    * - test time at 25 MHz (cycles)
-     - 0.111 s (2,768,527)
-     - 0.109 s (2,726,613)
+     - 0.110 s (2,744,261)
+     - 0.110 s (2,739,849)
    * - measured bits, masked bits
-     - 21,788,286, 599,224
-     - 21,458,290, 589,880
+     - 21,596,050, 595,000
+     - 21,561,930, 593,400
 
 Gate-level proof
 ----------------
@@ -189,7 +192,7 @@ the chains at 25 MHz, the rest loaded in parallel (each cell's scan data,
 scan enable and clock forced for one pulse) and compared cell by cell, and
 the first and last ten also in parallel.
 
-From the release run at commit ``2258b3e``:
+From the release run at commit ``662e543``:
 
 .. list-table::
    :header-rows: 1
@@ -198,12 +201,12 @@ From the release run at commit ``2258b3e``:
      - A
      - B
    * - first and last ten, serially
-     - 20 patterns, 173,944 bits compared, 4,416 masked, 0 wrong, 0 unknown
      - 20 patterns, 173,624 bits compared, 4,736 masked, 0 wrong, 0 unknown
+     - 20 patterns, 174,208 bits compared, 4,032 masked, 0 wrong, 0 unknown
    * - the other patterns, in parallel
-     - 2,489 patterns, 21,631,962 bits compared, 592,768 masked, 0 wrong, 0
+     - 2,467 patterns, 21,440,046 bits compared, 588,224 masked, 0 wrong, 0
        unknown
-     - 2,451 patterns, 21,302,286 bits compared, 583,104 masked, 0 wrong, 0
+     - 2,463 patterns, 21,405,342 bits compared, 587,328 masked, 0 wrong, 0
        unknown
    * - first and last ten, in parallel
      - the serial run's figures
@@ -211,9 +214,9 @@ From the release run at commit ``2258b3e``:
 
 Serial and parallel loads of the same twenty patterns compared the same bits
 with the same outcome, which is what lets the rest load in parallel. A
-serial pattern takes 1,102 shift cycles, so all 2,509 of A serially would
+serial pattern takes 1,102 shift cycles, so all 2,487 of A serially would
 take about 40 minutes of simulation (``make scan-shift`` runs 3,370 shift
-cycles in 3 s); the three runs together took 4 minutes.
+cycles in 3 s); the three runs together took 3 min 20 s on A in the release run.
 
 Fault simulator against the gate-level simulation
 -------------------------------------------------
@@ -249,11 +252,20 @@ All three lower the scan enable of a clock gate. In shift mode the generator
 kept the gates' functional enables unknown, since a scan enable at 1 opens
 the gate whatever they are, so a gate whose scan enable the fault lowered
 stayed unknown, and so did the cells below it. Commit ``04e2203`` brings that
-enable's cone into the simulation of such a fault. It also changes the pattern sets (run 5).
-On its files, A's 2,487 patterns and B's 2,483 both passed
-``make pattern-proof`` (0 wrong, 0 unknown), and the injection of 200 faults
-drawn from A's new fault list with seed 1 agreed on every one (43 minutes
-beside the release run):
+enable's cone into the simulation of such a fault. It also changes the
+pattern sets (run 5). On its files, made in development runs, A's 2,487
+patterns and B's 2,483 passed ``make pattern-proof``, and 200 faults drawn
+from each outline's new fault list agreed on every one (43 and 39 minutes).
+
+The release runs at ``44ad1d4`` and ``662e543`` gave those same pattern files
+and raw fault lists byte for byte. ``make fault-injection`` was run again on
+the files of the run at ``44ad1d4`` (``PATTERN_DIR`` and ``PATTERN_NETLIST``
+in its clone, ``FAULT_LEAST=8 FAULT_JOBS=7``). Its comparison now also checks each
+detected fault's first detecting pattern against what the fault list names
+(the first capture or reset pattern that detects it, or 0 for the chain
+patterns, with the chain patterns not simulated for faults that a capture
+pattern detects), and fails where it does not fit. A, 45 minutes, partly
+beside the release run:
 
 .. code-block:: text
 
@@ -265,11 +277,12 @@ beside the release run):
    sram             12     12         0
    undetected        8      8         0
 
-   145 of 155 detected faults agreeing are first detected by the same pattern
+   146 of 155 detected faults agreeing are first detected by the pattern that the list names,
+   9 by a chain pattern where the list names a capture pattern, 0 by another pattern
+
    FAULT CHECK PASS: 200 faults agree with their classes
 
-B's 200 faults, drawn the same way from its own fault list at ``04e2203``,
-agreed too (39 minutes):
+B, 37 minutes, beside the release run:
 
 .. code-block:: text
 
@@ -281,31 +294,38 @@ agreed too (39 minutes):
    sram             11     11         0
    undetected        8      8         0
 
-   143 of 155 detected faults agreeing are first detected by the same pattern
+   143 of 155 detected faults agreeing are first detected by the pattern that the list names,
+   12 by a chain pattern where the list names a capture pattern, 0 by another pattern
+
    FAULT CHECK PASS: 200 faults agree with their classes
 
-Only the verdicts are compared. For 10 of A's 155 detected faults and 12 of
-B's the two name different first detecting patterns, which was not looked
-into.
+The chain patterns shift every cell's output along the chain, so they also
+detect many faults that the random patterns reached first; the fault list
+names the capture pattern for those, and the gate-level run, which tries the
+chain patterns first, sees the chain pattern. This accounts for every
+difference in first pattern, 9 on A and 12 on B. The earlier comparison
+counted 145 of A's as the same, since it took as a difference the one fault
+that the list names 0 and the second chain pattern, pattern 1, detects
+first; the list does not tell the chain patterns apart.
 
 Release run
 -----------
 
 ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean clone of commit
-``2258b3e`` (``doc/release.rst``). An earlier start at ``2988b4f`` stopped
-when the disk filled. The sign-off lines of A, in the order they ended:
+``662e543`` (``doc/release.rst``), which took 3 h 6 min. The sign-off lines of
+A, in the order they ended:
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 55 s
-   PASS  equiv        6 of 6 items passed, 216 s
-   PASS  gatesim      24 of 24 items passed, 457 s
-   PASS  slack        42 of 42 items passed, 936 s
-   PASS  frozen       5 of 5 items passed, 949 s
-   PASS  clocks       16 of 16 items passed, 1514 s
-   PASS  routing      6 of 6 items passed, 2068 s
-   PASS  lvs          10 of 10 items passed, 2834 s
-   PASS  drc          3 of 3 items passed, 4473 s
+   PASS  bench        16 of 16 items passed, 53 s
+   PASS  equiv        6 of 6 items passed, 186 s
+   PASS  gatesim      24 of 24 items passed, 345 s
+   PASS  slack        42 of 42 items passed, 648 s
+   PASS  frozen       5 of 5 items passed, 666 s
+   PASS  clocks       16 of 16 items passed, 947 s
+   PASS  routing      6 of 6 items passed, 1508 s
+   PASS  lvs          10 of 10 items passed, 2242 s
+   PASS  drc          3 of 3 items passed, 3555 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS cathode_readout_a12: 31 passed; not applicable: lock, levels, faults
 
@@ -313,22 +333,36 @@ And of B:
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 69 s
-   PASS  equiv        6 of 6 items passed, 237 s
-   PASS  gatesim      24 of 24 items passed, 407 s
-   PASS  slack        42 of 42 items passed, 532 s
-   PASS  frozen       5 of 5 items passed, 751 s
-   PASS  clocks       16 of 16 items passed, 798 s
-   PASS  routing      6 of 6 items passed, 1495 s
-   PASS  lvs          10 of 10 items passed, 2260 s
-   PASS  drc          3 of 3 items passed, 3663 s
+   PASS  bench        16 of 16 items passed, 58 s
+   PASS  equiv        6 of 6 items passed, 183 s
+   PASS  gatesim      24 of 24 items passed, 340 s
+   PASS  slack        42 of 42 items passed, 541 s
+   PASS  frozen       5 of 5 items passed, 713 s
+   PASS  clocks       16 of 16 items passed, 970 s
+   PASS  routing      6 of 6 items passed, 1604 s
+   PASS  lvs          10 of 10 items passed, 2240 s
+   PASS  drc          3 of 3 items passed, 3804 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS cathode_readout_b12: 31 passed; not applicable: lock, levels, faults
 
 The clone has no locked limits beside it, so sign-off's lock check had
 nothing to compare there. ``signoff lock`` in the project's own checkout, at
-the same locked files, gave ``LOCK PASS`` (0 of 6 locked files missing or
-changed).
+the same locked files, gave ``LOCK PASS``.
+
+Two starts came before it. The first, at ``455c5a3``, was stopped two
+minutes in to take in ``44ad1d4``, but its shell went on to its sign-off
+step after its layout step was stopped, in a clone laid anew at the same
+path, and wrote error reports into A's sign-off folder there. The second, at
+``44ad1d4``, built everything with the same files as the run at
+``662e543``, passed every own check and the pin comparison, and gave
+``SIGNOFF PASS cathode_readout_b12: 31 passed``, but sign-off would not run
+A into a folder holding files that it had not written (``SIGNOFF ERROR:
+build/signoff/cathode_readout_a12 holds files that signoff did not write``),
+so ``make signoff`` failed on ``signoff-a12``. The fault injection above ran
+on that start's files.
+
+The first release run of 1.3, at ``2258b3e``, gave SIGNOFF PASS on both
+outlines too; its views are replaced by this run's.
 
 Checks seen to fail
 -------------------
@@ -360,16 +394,57 @@ Checks seen to fail
        nothing; ``test_mode`` held low
      - 24,522 negative setup endpoints, missing file, SDC error, clears from
        the synchronizer, each exit 1
+   * - ``make fault-injection`` (its comparison, ``scripts/sample_faults.py
+       compare``)
+     - A's dev-run sample with fault 3000's listed first pattern changed
+       from 2 to 5, against its simulation runs
+     - ``the list names pattern 5, the simulation detects it first with
+       pattern 2``, ``FAULT CHECK FAIL``, exit 1
+   * - ``make stil-read`` (``scripts/read_stil.py``)
+     - a six-pattern STIL with one ``Call "capture"`` renamed; the same at
+       the last pattern of A's full STIL; one pattern cut out; the cycle
+       set to 50 ns
+     - procedure not defined (from the parser), exit 1, on both; 7 labels
+       where 8 are expected and 9 calls where 11 are, exit 1; period
+       ``50000000fs``, exit 1
+
+STIL read by another parser
+---------------------------
+
+``make stil-read`` reads an outline's STIL with the Semi-ATE STIL parser
+(Python package ``semi-ate-stil`` 0.3.2, with ``lark`` 1.3.1), which the
+project did not write, and compares what it parsed with the test
+generator's files. On the release run's files (``make stil-read
+LAYOUT_VARIANT=a12``, then ``b12``, in its clone once its views were
+written):
+
+.. code-block:: text
+
+   read_stil: build/handoff/a12/cathode_readout.stil: no syntax or semantic error; 2487 patterns (2 chain, 2468 capture, 6 reset_both, 6 reset_core, 5 reset_axi), 8 chains and a 40000000fs cycle as the test generator's files have them
+   STIL READ PASS
+   read_stil: build/handoff/b12/cathode_readout.stil: no syntax or semantic error; 2483 patterns (2 chain, 2464 capture, 6 reset_both, 6 reset_core, 5 reset_axi), 8 chains and a 40000000fs cycle as the test generator's files have them
+   STIL READ PASS
+
+Each took about 10 s. The parser checks the syntax and, in its semantic
+pass, among other things that every procedure called is defined (seen
+failing below); what else that pass covers was not probed. It does not
+check the waveform characters of the data that a procedure call passes: a
+``Q`` in a scan load passed it. ``scripts/check_stil.py`` reads that data
+back against the pattern files. Its dump compiler, which would expand the
+file into tester cycles, stopped on a six-pattern sample with ``INTERNAL
+COMPILER ERROR : total vector addresses (7719) does not match with number of
+commands (12)``, so no cycle-by-cycle comparison was made with it.
 
 Not run or open
 ---------------
 
-* The STIL has been read back only by ``scripts/check_stil.py`` and
-  simulated only through the pattern files it was written from. No tester
-  software has read it.
+* No tester software has read the STIL. It has been read back by
+  ``scripts/check_stil.py`` and parsed by the Semi-ATE parser, and
+  simulated only through the pattern files it was written from.
 * The capture timing checks setup, hold, recovery and removal, not slew,
   capacitance or fanout, which do not depend on the mode.
-* 168 stuck-at-0 faults on scan enable buffers that drive only the SRAM read
-  registers are counted ``undetected``, though their cause is the same as the
-  ``sram`` class: the cells shift in unknown read data.
+* The fault list names a capture pattern for a detected fault without
+  simulating the chain patterns for it, so for some faults an earlier chain
+  pattern detects it too (9 of A's and 12 of B's 155 sampled detected
+  faults).
 * Transition patterns are not made.

@@ -80,5 +80,7 @@ spares_5_b,partial sign-off (--record),0.120,0.000,0.047,0,,3537767,spares_ab.rs
 signoff_a12_1,release sign-off,0.150,0.000,0.087,0,0,3544756,signoff_ab.rst
 signoff_b12_1,release sign-off,0.120,0.000,0.047,0,0,3537767,signoff_ab.rst
 eco_signoff_3,partial sign-off (logic timing layout decks),0.150,0.000,0.087,,0,,eco_rehearsal.rst
-signoff_a12_2,release sign-off (1.3),0.150,,0.087,,0,,atpg_ab.rst
-signoff_b12_2,release sign-off (1.3),0.120,,0.047,,0,,atpg_ab.rst
+signoff_a12_2,release sign-off (1.3 at 2258b3e; views replaced),0.150,,0.087,,0,,atpg_ab.rst
+signoff_b12_2,release sign-off (1.3 at 2258b3e; views replaced),0.120,,0.047,,0,,atpg_ab.rst
+signoff_a12_3,release sign-off (1.3 at 662e543),0.150,,0.087,,0,,atpg_ab.rst
+signoff_b12_3,release sign-off (1.3 at 662e543),0.120,,0.047,,0,,atpg_ab.rst
