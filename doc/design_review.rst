@@ -70,7 +70,10 @@ missed.
      - medium
      - Chains are stitched once on outline A and B is placed from that
        netlist.
-     - outline B's sign-off with its ``[frozen]`` table (not run yet)
+     - ``[frozen]`` check of B's release sign-off at ``d856e3a`` (run
+       signoff_b_4, ``runs/signoff_ab.rst``): logic held to A's final DEF;
+       B 1.1 and 1.2 hold it to the release before (runs signoff_b11_1,
+       signoff_b12_3)
    * - R8
      - Five 64-bit read buses need about 375 vertical tracks in a spine that
        offers about 273.

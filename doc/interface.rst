@@ -54,7 +54,7 @@ Parameters
      - stream words a group event
    * - ``QUEUE_DEPTH``
      - 16
-     - frame descriptors waiting behind the frame being sent
+     - frame descriptors waiting for the frame builder
    * - ``FE_START_MAX``
      - 128 cycles
      - front-end bound from request to first word (see Front-end ports)
@@ -83,7 +83,8 @@ Parameters
      - 4 ``aclk`` cycles
      - shortest ``aresetn`` pulse
 
-Cycles are ``clk`` cycles (12.475 ns) unless ``aclk`` is named.
+Cycles are ``clk`` cycles (12.475 ns) unless ``aclk`` is named. In every
+mask and per-group field, bit ``g`` of the field stands for group ``g``.
 
 Ports
 -----
@@ -316,9 +317,10 @@ The candidate then enters the history, refused groups and all, and counts in
 ``CANDIDATES``.
 
 Timing of a candidate: captured at edge 0, its requests are high on
-``feN_req`` from edge 3 to edge 4, and its entry is seen by every accept
-captured at edge 3 or later. Candidates are taken on consecutive cycles, and
-each one sees the slots that the previous one took.
+``feN_req`` from edge 3 to edge 4, and its entry is written at edge 3, so it
+is seen by every accept captured at edge 3 or later and by none captured
+earlier. Candidates are taken on consecutive cycles, and each one sees the
+slots that the previous one took.
 
 Slots
 -----
@@ -389,12 +391,13 @@ slot, gives a frame of a header and a trailer only.
 
 Overflow is decided in cycle 1, before matching. When the accepts that passed
 this decision and have not yet been taken by the frame builder number
-``QUEUE_DEPTH``, the accept is dropped: it
-counts in ``ACCEPTS_DROPPED``, sets the lost flag for the next descriptor, and
-changes no history entry and no slot. Every accept counts in ``ACCEPTS``.
+``QUEUE_DEPTH``, the accept is dropped: it counts in ``ACCEPTS_DROPPED``, sets
+the lost flag for the next descriptor, and changes no history entry and no
+slot. Every accept counts in ``ACCEPTS``. The frame builder takes a descriptor
+when it starts the frame, and can be up to five frames ahead of the
+serializer.
 
-Accepts may arrive on consecutive cycles. Whether an accept sees a candidate
-captured one or two cycles before it is not specified.
+Accepts may arrive on consecutive cycles.
 
 Frames
 ------
@@ -475,7 +478,8 @@ The block relies on these bounds:
   with at most ``FE_GAP_MAX`` idle cycles between two words,
 - two events are separated by at least ``FE_EVENT_GAP`` idle cycles.
 
-The lane checks these bounds and recovers from a front end that breaks them.
+The lane does not check ``FE_EVENT_MAX`` or ``FE_GAP_MAX``. It acts only on
+the cases of the table below.
 
 .. list-table::
    :header-rows: 1
@@ -500,14 +504,17 @@ word after exactly ``EVENT_TIMEOUT`` idle cycles, still belong to the event.
 Each timeout may act up to four cycles after the figure given, because it is
 counted behind the pin registers.
 
-Recovery closes every other slot still waiting for the lane as truncated,
-then discards every word for ``DRAIN_CYCLES`` cycles, counting each in
-``LANE_DROPPED_WORDS``. While it lasts, ``STATUS.LANE_RECOVERY`` is set and the
-group's candidate requests are refused. A grant that reaches the lane during
-recovery, because the candidate was decided before the flag was seen, is
-closed as truncated at once and sends no request. ``DRAIN_CYCLES`` covers a front end
-that still sends three full events. Each slot closed by an error counts once
-in ``LANE_ERRORS``; each complete slot counts in ``LANE_EVENTS``.
+Let edge S sample the idle cycle at which the timeout acts, or the overlong
+word. Recovery closes every other slot still waiting for the lane as
+truncated, and lasts from edge S+1 to edge S+2048 (``DRAIN_CYCLES``). Words
+sampled at those edges are discarded and counted in ``LANE_DROPPED_WORDS``,
+and the group is refused to candidates captured at them.
+``STATUS.LANE_RECOVERY`` is set meanwhile. A candidate captured at S-2 to S,
+decided before the flag was seen, is granted the group, and the grant is
+closed as truncated at once and sends no request; one captured earlier gets
+its request. ``DRAIN_CYCLES`` covers a front end that still sends three full
+events. Each slot closed by an error counts once in ``LANE_ERRORS``; each
+complete slot counts in ``LANE_EVENTS``.
 
 Register interface
 ------------------
@@ -520,11 +527,13 @@ same cycle. Byte strobes apply to every writable register.
 
 Each access crosses to ``clk`` by a four-phase request and acknowledge and is
 performed there exactly once. The response follows on ``s_axi_bvalid`` or
-``s_axi_rvalid``, which stay high until taken. Responses are ``OKAY`` (0) or
-``SLVERR`` (2). An access to an address not listed below answers ``SLVERR``,
-with read data 0, and changes nothing. A write to a read-only register answers
-``OKAY`` and changes nothing. Addresses that are not a multiple of four are
-not listed.
+``s_axi_rvalid``, which stay high until taken. With the core out of reset, an
+access is performed in the ``clk`` cycle after its handshake, and
+``s_axi_bvalid`` or ``s_axi_rvalid`` rises at the next ``aclk`` edge.
+Responses are ``OKAY`` (0) or ``SLVERR`` (2). An access to an address not
+listed below answers ``SLVERR``, with read data 0, and changes nothing. A
+write to a read-only register answers ``OKAY`` and changes nothing. Addresses
+that are not a multiple of four are not listed.
 
 .. list-table::
    :header-rows: 1
@@ -612,6 +621,7 @@ not listed.
      - 0
      - slots of lane N closed by an error
 
+Bits outside the listed fields read 0, and writes to them are ignored.
 Counters are 32 bits and wrap. Each counts its event within six cycles of the
 port transfer that causes it. A count that idle cycles cause instead is made
 at the third edge after the one that samples the deciding idle cycle. For a
@@ -622,8 +632,9 @@ timeout acts (see Front-end ports). A write loads the written bytes. A write
 and an increment of the same counter in one cycle give the written value; the
 increment is lost. A configuration write takes effect for candidates and
 accepts captured at least three cycles after the cycle in which it is
-performed in the ``clk`` domain; one captured earlier may see either value.
-``STATUS`` is sampled in the cycle the read is performed.
+performed in the ``clk`` domain; one captured after the handshake but earlier
+may see either value. ``STATUS`` is sampled in the cycle the read is
+performed.
 
 Resets
 ------
@@ -652,12 +663,15 @@ While the core is in reset, ``ser_valid`` and ``feN_req`` are low, and stream
 words, candidates and accepts are ignored. The AXI front samples ``rst_n``
 with one ``aclk`` register, so ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are raised at no ``aclk`` edge after the first at which
-``rst_n`` is sampled low. An access whose handshake completes at the next
-edge, or that is pending, is answered with ``SLVERR`` (read data 0). The
-first edge at which the core takes an input again is the fourth rising edge of
-``clk`` at which ``rst_n`` is sampled high. While ``aresetn`` is low every AXI
-output is low; the AXI front takes an access again from the third ``aclk``
-edge at which ``aresetn`` is sampled high.
+``rst_n`` is sampled low until the core takes inputs again. An access offered
+meanwhile waits and is then performed. An access whose handshake completes at
+the next edge, or that has no response by the first edge at which ``rst_n`` is
+sampled low, is answered with ``SLVERR`` (read data 0). The first edge at
+which the core takes an input again is the fourth rising edge of ``clk`` at
+which ``rst_n`` is sampled high. While ``aresetn`` is low every AXI output is
+low; the AXI front samples an access again from the third ``aclk`` edge at
+which ``aresetn`` is sampled high, so the first handshake completes at the
+fourth.
 
 No transfer reaches logic that is in reset. The core's ports take nothing
 while ``rst_n`` holds the core in reset, and no AXI handshake completes while
